@@ -18,8 +18,10 @@ the faults of a review of the clock trunk, the top grid and the macro pair
 positions that followed the first full run, and rows 48 to 53 those of a
 review of the grid that keeps the wide M7 straps over the tiles and macros
 only. Rows 54 to 59 are the faults of a review of the straps around the macro
-pairs and the second tap balance on global-route parasitics. Every fix is part of the Agnel-WB
-specification or interface.
+pairs and the second tap balance on global-route parasitics, and rows 60 to 63
+those of a review of the centre tap on an inner pair's trunk net and the tap
+balance at two corners. Every fix is part of the Agnel-WB specification or
+interface.
 
 A row is covered when the run named checks the case and passes on the present
 design. The testbench runs are named by their ``+test`` argument, and the
@@ -701,8 +703,10 @@ model section lists them. A row stays open until the run named shows it.
        where wire delay changes less, so about 25 ps of skew can come back
        at FF.
      - minor
-     - None yet. The port register skew check runs at every corner.
-     - Port register skew at FF in the fourth run's sign-off.
+     - The centre tap starts behind the same five trunk stages as the other
+       taps, and both balances take the delay cell count that is best at SS
+       and FF together.
+     - Port register skew and hold at FF in the fifth run's sign-off.
      - Open, confirmed: the centre tap's 15 chain cells give 13.4 ps each at
        FF against 23 ps at SS, and the centre tap ends 115 ps ahead of the
        strip taps at FF (-77.8 ps of hold, 73.0 ps of port register skew).
@@ -717,3 +721,48 @@ model section lists them. A row stays open until the run named shows it.
      - Global and detailed route of the fourth run.
      - Covered: no overflow, and the detailed route converged to no
        violation after 31 passes.
+   * - 60
+     - The skid registers are clocked 25 ps early on purpose, so the other
+       port registers have 22 ps of the 47.06 ps port register skew left.
+       Delay cell steps of 23 ps at SS and 13.4 ps at FF cannot hold a fixed
+       offset at both corners, and rounding can leave another port register
+       tap 11.5 ps late, so the spread can reach 51.5 ps.
+     - serious
+     - None yet. If the port register skew check fails on the skid taps,
+       the offset is dropped and ``s_axis_tdata`` hold is repaired with
+       buffers.
+     - Port register skew at SS, TT and FF in the fifth run's sign-off.
+     - Open.
+   * - 61
+     - The ``cfg_clk`` root chain of BUFx4 cells is sized at SS, while the
+       core registers beside ``wb_cfg`` now sit behind trunk stages, so
+       ``cfg_clk`` arrives about 115 ps early at FF and every ``cfg_clk``
+       to ``clk`` bit needs hold padding.
+     - minor
+     - The flow's hold repair at FF pads these paths. A ``cfg_clk`` run of
+       trunk stages is the fix if the padding costs setup.
+     - Hold at FF on the ``cfg_clk`` to ``clk`` paths in the fifth run's
+       sign-off and flat timing.
+     - Open.
+   * - 62
+     - Both inner tile pairs are 130.0 um from the die centre, so "the
+       nearer inner pair" picks none, and read per register it splits the
+       centre logic over two taps whose clocks part at the centre buffer.
+     - minor
+     - The clock hook takes the pair nearer the centroid of all the centre
+       registers, so they form one tap; the specification says so.
+     - The clock hook's tap list (one ``centre`` tap) in the fifth run.
+     - Open.
+   * - 63
+     - The centre tap's input hangs 130 um out on the inner pair's trunk
+       net, which carries no wide rule because it reaches tile pins. The
+       placement estimate prices that run at about 77 ps against about
+       21 to 38 ps routed, and a late estimate makes every other tap take
+       cells that it does not need.
+     - minor
+     - The second balance on global-route parasitics measures the run as
+       routed. A BUFx24 of its own with the trunk rule is the fix if the
+       centre tap stays late.
+     - The clock hook's balance lines on global-route parasitics and the
+       port register skew in the fifth run's sign-off.
+     - Open.

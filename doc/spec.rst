@@ -1073,22 +1073,33 @@ that the far pairs are five stages from the root. A BUFx24 costs about as long
 at SS as the wire between two repeaters. The trunk nets carry a rule of triple
 width and double spacing, except those that reach a tile or macro pin, where
 the global route could not fit it. The width is an odd multiple of the
-minimum, because the deck bars even multiples on M4 to M7.
+minimum, because the deck bars even multiples on M4 to M7. The tree builder
+gives the nets that it builds below a tap the tap net's rule, so the clock
+hook takes the rule off every net but the trunk's and the taps' own.
 
 The sinks hang on taps of the trunk. Both tile clock pins of a pair sit on the
 pair's trunk net with no buffer between. Each macro pair takes a BUFx24 tap of
 its own for its four ``rclk`` and ``wclk`` pins. The ingress head and write
 registers and the ingress skid registers have taps of their own at each macro
 pair, the clock gates a tap at each branch point, the registers within 75 um
-of the centre a tap on the root, and the other strip registers a tap at the
-nearest tile pair. A tap is a BUFx12f at the centre of its sinks, and the tree
+of the centre one tap on the trunk net of the inner tile pair nearer their
+centroid, and the
+other strip registers a tap at the nearest tile pair. Every register tap thus
+sits behind the same five trunk stages, and the delay cells below only make up
+the difference in wire and tree depth. A centre tap on the root needed 15
+delay cells, which give 23 ps each at SS but 13.4 ps at FF, against trunk
+stages that keep about 70 to 80 ps at FF, so it ended 115 ps ahead of the
+strip taps at FF in the fourth full run. A tap is a BUFx12f at the centre of its sinks, and the tree
 builder builds only below the register and gate taps, the gated nets and
 ``cfg_clk``.
 
-After the tree, each tap's mean sink arrival is measured at SS, with the
-tile's registers counted at the tile pin's arrival plus the tile's insertion
-delay from its timing view. The latest tap sets the target, and the others get
-BUFx4 delay cells ahead of them until they lie within about 15 ps of it. Two
+After the tree, each tap's mean sink arrival is measured at SS (latest
+arrival) and at FF (earliest arrival), with the tile's registers counted at
+the tile pin's arrival plus the tile's insertion delay from its timing view of
+the same corner. The latest tap at each corner sets that corner's target, and
+the others get BUFx4 delay cells ahead of them. Each tap takes the count that
+makes the larger of its two remaining errors, at SS and at FF, the smallest,
+with each tap's own step per cell measured at both corners. Two
 groups are balanced to an offset from the target. The band macros are clocked
 80 ps early, so that the write data, address and enable, which come from
 registers beside the macros, meet the macros' 50 ps hold without padding; the
@@ -1106,13 +1117,15 @@ taps of the third full run ended 36 ps early (the centre tap) to 50 ps late
 layers and detours the estimate does not know. So the clock hook routes the
 die once more globally after the balance and measures the taps again on
 global-route parasitics, each against its own offset, with the tile pins
-counted as before. The latest tap sets a new target, and every other tap,
-tile pins included, gets one more BUFx4 for each 23 ps that it is early. A
+counted as before. The latest tap at each corner sets a new target, and
+every other tap, tile pins included, gets the count of further BUFx4 cells
+that brings it nearest both targets, at 23 ps a cell at SS and 13.4 ps at
+FF. A
 late tap cannot be made earlier, so the target moves later by as much as the
 latest tap's error. The guides of that route are dropped, and the flow's own
 global route follows. The ``cfg_clk`` chain is sized after this second
 balance. The ECO stage repeats the balance on extracted parasitics before its
-hold repair, but not the ``cfg_clk`` chain.
+hold repair, at SS only, but not the ``cfg_clk`` chain.
 
 ``cfg_clk`` gets a chain of BUFx4 at its root, one at a time, until the mean
 latency of its registers is within 15 ps of the core registers' at SS, so that

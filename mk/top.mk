@@ -10,8 +10,8 @@ AGNEL_WB_PLAN := cd $(FLOW_BUILD) && openroad -exit -no_init \
 
 $(eval $(call flow_design,agnel_wb,$(AGNEL_WB_RTL),$(AGNEL_WB_PLAN),$(FLOW_ROOT)/flow/floorplan/top.py $(AGNEL_WB_VIEWS)))
 
-# the clock hook balances the tile clock pins with the tile's register latency in its views
-agnel_wb_CTS_INPUTS += $(TILE_VIEWS)/wb_tile_slow.latency
+# the clock hook balances the tile clock pins with the tile's register latency in its slow and fast views
+agnel_wb_CTS_INPUTS += $(TILE_VIEWS)/wb_tile_slow.latency $(TILE_VIEWS)/wb_tile_fast.latency
 
 # The tile's views, one corner a session. The top is built on views from the routed tile and its
 # extracted parasitics; the early run in CI takes them from the clock tree database.

@@ -5,15 +5,30 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_taps.tcl]
 
+# The tree builder gives each net that it builds the rule of the net above it. In the fourth run 208 nets
+# under the taps took the trunk's wide rule, and their M5 and M6 bends broke the deck's AUX.3 rules
+# 8,266 times each. The rule is kept on the trunk and tap nets that the trunk script chose.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [lsearch -exact $::clock_trunk_rule_nets [$net getName]] < 0} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 947 "trunk rule taken off $cleared nets that the tree builder made, kept on [llength $::clock_trunk_rule_nets]"
+
 # Each tap's sinks, and the offset from their mean arrival to the time that is balanced. The tiles'
 # registers sit the tile's insertion delay behind its clock pin. The band macros are clocked 80 ps ahead
 # of their write registers, which covers the macros' 50 ps hold on the write data at the fast corner,
 # and costs only setup on the write and read addresses, which have most of the cycle. The ingress skid
 # registers take s_axis_tdata straight from the pins, so they are clocked 25 ps early against the hold
 # of the input delay, still within the port skew limit of 5% of the period.
-set file [open $::env(TILE_VIEWS)/wb_tile_slow.latency]
-set tile_insertion [string trim [read $file]]
-close $file
+set tile_insertion [dict create]
+foreach corner {slow fast} {
+  set file [open $::env(TILE_VIEWS)/wb_tile_$corner.latency]
+  dict set tile_insertion $corner [string trim [read $file]]
+  close $file
+}
 set band_lead 80.0
 set skid_lead 25.0
 set ::tap_sinks [dict create]
@@ -23,13 +38,22 @@ dict for {tap net} $::clock_taps {
     dict set ::tap_sinks $tap [list [dict get $::clock_tap_inputs $tap]]
     dict set ::tap_offset $tap $tile_insertion
   } else {
+    set lead [expr {[string match band* $tap] ? $band_lead : [string match skid* $tap] ? $skid_lead : 0.0}]
     dict set ::tap_sinks $tap [clock_sinks $net]
-    dict set ::tap_offset $tap [expr {[string match band* $tap] ? $band_lead : [string match skid* $tap] ? $skid_lead : 0.0}]
+    dict set ::tap_offset $tap [dict create slow $lead fast $lead]
   }
 }
 
+# a tap's arrival at SS (latest) and at FF (earliest), as a list
 proc tap_arrival {tap} {
-  return [expr {[mean_arrival [dict get $::tap_sinks $tap]] + [dict get $::tap_offset $tap]}]
+  set sinks [dict get $::tap_sinks $tap]
+  set offset [dict get $::tap_offset $tap]
+  return [list [expr {[mean_arrival $sinks max] + [dict get $offset slow]}] \
+    [expr {[mean_arrival $sinks min] + [dict get $offset fast]}]]
+}
+
+proc format_arrival {pair} {
+  return [format {%.1f/%.1f ps} {*}$pair]
 }
 
 proc delay_tap {tap count} {
@@ -45,28 +69,34 @@ proc delay_tap {tap count} {
   }
 }
 
-# The latest tap sets the target, and the others get BUFx4 delay cells ahead of their tap. The first pass
-# adds one cell to each. That cell takes the tap's load off the trunk and adds less than the later ones
-# (16 ps against 25 ps at SS, down to 2 ps on a small tap), so a step measured on it overshot by up to
-# 1.8 ns. The second pass adds as many 25 ps steps as still fit, and measures each tap's own step, and
-# the last two round up, so that a tap ends within half a step of the target.
-set target 0.0
+# The latest tap at each corner sets the target, and the others get BUFx4 delay cells ahead of their tap.
+# The first pass adds one cell to each that needs any. That cell takes the tap's load off the trunk and
+# adds less than the later ones (16 ps against 25 ps at SS, down to 2 ps on a small tap), and it moves
+# the others' arrivals too, so the targets are taken after it. The second pass stops one cell short and
+# measures each tap's own step at both corners, and the last two take the best count, so that a tap
+# ends within half a step. A step measured off its usual range, as when a tap's earliest sink changes,
+# is not used.
+proc arrival_targets {arrivals} {
+  return [list [tcl::mathfunc::max {*}[lmap pair [dict values $arrivals] {lindex $pair 0}]] \
+    [tcl::mathfunc::max {*}[lmap pair [dict values $arrivals] {lindex $pair 1}]]]
+}
+
 set arrivals [dict create]
 dict for {tap net} $::clock_taps {
   dict set arrivals $tap [tap_arrival $tap]
-  set target [expr {max($target, [dict get $arrivals $tap])}]
 }
+set targets [arrival_targets $arrivals]
 set ::tap_delays [dict create]
 set steps [dict create]
 for {set pass 0} {$pass < 4} {incr pass} {
   set counts [dict create]
   dict for {tap arrival} $arrivals {
-    set gap [expr {$target - $arrival}]
-    set step [expr {[dict exists $steps $tap] ? [dict get $steps $tap] : 25.0}]
-    if {$gap < $step / 2} {
+    set step [expr {[dict exists $steps $tap] ? [dict get $steps $tap] : {25.0 14.6}}]
+    set count [chain_count [tap_gaps $targets $arrival] $step]
+    if {$count == 0} {
       continue
     }
-    set count [expr {$pass == 0 ? 1 : $pass == 1 ? max(1, int($gap / $step)) : max(1, int(round($gap / $step)))}]
+    set count [expr {$pass == 0 ? 1 : $pass == 1 ? max(1, $count - 1) : $count}]
     delay_tap $tap $count
     dict set counts $tap $count
   }
@@ -76,16 +106,24 @@ for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
   dict for {tap arrival} $arrivals {
     set now [tap_arrival $tap]
-    if {$pass > 0 && [dict exists $counts $tap] && $now > $arrival + 1.0} {
-      dict set steps $tap [expr {($now - $arrival) / [dict get $counts $tap]}]
+    if {$pass > 0 && [dict exists $counts $tap]} {
+      set count [dict get $counts $tap]
+      set slow_step [expr {([lindex $now 0] - [lindex $arrival 0]) / $count}]
+      set fast_step [expr {([lindex $now 1] - [lindex $arrival 1]) / $count}]
+      if {$slow_step > 12.0 && $slow_step < 40.0 && $fast_step > 6.0 && $fast_step < 25.0} {
+        dict set steps $tap [list $slow_step $fast_step]
+      }
     }
     dict set arrivals $tap $now
   }
-  utl::info FLW 945 "balancing pass $pass: [join [lmap {tap count} $counts {format {%s +%d %.1f} $tap $count [dict get $arrivals $tap]}] {, }]"
+  if {$pass == 0} {
+    set targets [arrival_targets $arrivals]
+  }
+  utl::info FLW 945 "balancing pass $pass: [join [lmap {tap count} $counts {format {%s +%d %s} $tap $count [format_arrival [dict get $arrivals $tap]]}] {, }]"
 }
 dict for {tap arrival} $arrivals {
   set count [expr {[dict exists $::tap_delays $tap] ? [dict get $::tap_delays $tap] : 0}]
-  utl::info FLW 943 "tap $tap: [llength [dict get $::tap_sinks $tap]] sinks at [format %.1f $arrival] ps against [format %.1f $target], $count delay cells"
+  utl::info FLW 943 "tap $tap: [llength [dict get $::tap_sinks $tap]] sinks at [format_arrival $arrival] against [format_arrival $targets], $count delay cells"
 }
 
 # The taps are balanced a second time on global-route parasitics. On placement estimates alone the
@@ -99,18 +137,17 @@ estimate_parasitics -global_routing
 # still came out of the router up to 18% over the limit (0.378 ns against 0.32 ns at SS, where one gate
 # feeds the L2 inputs of two tile pairs), so they get twice the margin here.
 repair_design -slew_margin [expr {2 * $::env(SLEW_MARGIN)}] -cap_margin $::env(CAP_MARGIN)
-set routed_step 23.0
 set arrivals [dict create]
 dict for {tap net} $::clock_taps {
   dict set arrivals $tap [tap_arrival $tap]
 }
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set targets [arrival_targets $arrivals]
 dict for {tap arrival} $arrivals {
-  set count [expr {int(round(($target - $arrival) / $routed_step))}]
+  set count [chain_count [tap_gaps $targets $arrival] {23.0 13.4}]
   if {$count > 0} {
     delay_tap $tap $count
   }
-  utl::info FLW 946 "tap $tap: [format %.1f $arrival] ps on global-route parasitics against [format %.1f $target], $count more delay cells"
+  utl::info FLW 946 "tap $tap: [format_arrival $arrival] on global-route parasitics against [format_arrival $targets], $count more delay cells"
 }
 foreach net [$block getNets] {
   $net clearGuides

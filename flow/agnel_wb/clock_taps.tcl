@@ -23,10 +23,33 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-proc mean_arrival {pins} {
+# the latest arrival over the corners with max, the earliest with min
+proc mean_arrival {pins {edge max}} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_${edge}_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# The count of delay cells that brings a tap nearest the latest tap at both corners. Trunk stages and
+# delay cells scale differently from SS to FF, so a count that closes the gap at SS alone leaves it open
+# at FF.
+proc chain_count {gaps steps} {
+  lassign $gaps slow_gap fast_gap
+  lassign $steps slow_step fast_step
+  set best 0
+  set best_error [expr {max(abs($slow_gap), abs($fast_gap))}]
+  for {set count 1} {$count <= int(ceil(max($slow_gap / $slow_step, $fast_gap / $fast_step))) + 1} {incr count} {
+    set error [expr {max(abs($slow_gap - $count * $slow_step), abs($fast_gap - $count * $fast_step))}]
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc tap_gaps {targets arrival} {
+  return [list [expr {[lindex $targets 0] - [lindex $arrival 0]}] [expr {[lindex $targets 1] - [lindex $arrival 1]}]]
 }

@@ -155,10 +155,13 @@ set ::clock_tap_inputs [dict create]
 set tree_nets {}
 
 # Taps start at the centre of their tile pair. Gated registers sit a gate and a tree below their gate's
-# tap, so gate taps start at the branch points instead, and the centre tap starts at the root.
+# tap, so gate taps start at the branch points instead. The centre tap starts at the nearer inner pair,
+# through as many trunk stages as the others. Fed from the root, it needed 15 delay cells, which are
+# 23 ps each at SS but 13.4 ps at FF, and it ended 115 ps ahead of the strip taps at FF.
 dict for {tap iterms} $taps {
   if {$tap eq "centre"} {
-    set input $root_net
+    set xs [lmap iterm $iterms {lindex [sink_location $iterm] 0}]
+    set input [lindex $pair_nets [nearest [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $pair_x]]
   } elseif {[string match gates* $tap]} {
     set input [lindex $branch_nets [string index $tap end]]
   } else {
@@ -193,6 +196,7 @@ foreach iterm [$clock_net getITerms] {
 # default rule, because the global route could not fit the wide rule at the tile pins and dropped it
 # after 30 passes.
 create_ndr -name clock_trunk -spacing {*2} -width {*3}
+set ::clock_trunk_rule_nets {}
 foreach net $::clock_trunk_nets {
   set blocks 0
   foreach iterm [$net getITerms] {
@@ -202,6 +206,7 @@ foreach net $::clock_trunk_nets {
   }
   if {$blocks == 0} {
     assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend ::clock_trunk_rule_nets [$net getName]
   }
 }
 

@@ -76,8 +76,9 @@ export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# clock tree and repair
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired on estimated parasitics, and the routed hold slack came out up to 30 ps lower at SS
+# than the 10 ps margin that the fourth run repaired to, so the margin covers that loss.
+export HOLD_SLACK_MARGIN = 25
 
 # slew and capacitance repaired at SS with room for the fast corner, where some wide buffers give slower edges
 export SLEW_MARGIN = 15

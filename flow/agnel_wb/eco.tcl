@@ -62,35 +62,40 @@ global_route -start_incremental
 # both the port register skew and the setup miss into the ingress ready register. Each tap that is early
 # gets a chain of BUFx4 cells ahead of it, one for each 23 ps that a chain cell adds at SS, with the
 # offsets of the flow's balance. The wires of the changed nets are not extracted until after the route,
-# so the count is worked out once from the extracted arrival and the step.
+# so the count is worked out once from the extracted arrivals at SS and FF and the steps.
 source [file join [file dirname [info script]] clock_taps.tcl]
-set file [open $::env(TILE_VIEWS)/wb_tile_slow.latency]
-set tile_insertion [string trim [read $file]]
-close $file
-set tap_step 23.0
+set tile_insertion [dict create]
+foreach corner {slow fast} {
+  set file [open $::env(TILE_VIEWS)/wb_tile_$corner.latency]
+  dict set tile_insertion $corner [string trim [read $file]]
+  close $file
+}
 set tap_loads [dict create]
 set tap_arrivals [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   if {[regexp {^clk_tap_(.+)$} $name match tap]} {
-    set offset [expr {[string match band* $tap] ? 80.0 : [string match skid* $tap] ? 25.0 : 0.0}]
+    set lead [expr {[string match band* $tap] ? 80.0 : [string match skid* $tap] ? 25.0 : 0.0}]
+    set offset [list $lead $lead]
     set sinks [clock_sinks [[$inst findITerm Y] getNet]]
     dict set tap_loads $tap $name/A
   } elseif {[$master getName] eq "wb_tile"} {
     set tap [string map {\\ {}} $name]
-    set offset $tile_insertion
+    set offset [list [dict get $tile_insertion slow] [dict get $tile_insertion fast]]
     set sinks [list $tap/clk]
     dict set tap_loads $tap $tap/clk
   } else {
     continue
   }
-  dict set tap_arrivals $tap [expr {[mean_arrival $sinks] + $offset}]
+  dict set tap_arrivals $tap [list [expr {[mean_arrival $sinks max] + [lindex $offset 0]}] \
+    [expr {[mean_arrival $sinks min] + [lindex $offset 1]}]]
 }
-set target [tcl::mathfunc::max {*}[dict values $tap_arrivals]]
+set targets [list [tcl::mathfunc::max {*}[lmap pair [dict values $tap_arrivals] {lindex $pair 0}]] \
+  [tcl::mathfunc::max {*}[lmap pair [dict values $tap_arrivals] {lindex $pair 1}]]]
 set tap_cells 0
 dict for {tap arrival} $tap_arrivals {
-  set count [expr {int(round(($target - $arrival) / $tap_step))}]
+  set count [chain_count [tap_gaps $targets $arrival] {23.0 13.4}]
   set load [dict get $tap_loads $tap]
   set box [[sta::sta_to_db_pin [get_pins $load]] getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
@@ -100,7 +105,7 @@ dict for {tap arrival} $tap_arrivals {
       -load_pins [list $load] -location $location -buffer_name $name -net_name ${name}_out
     incr tap_cells
   }
-  utl::info FLW 955 [format "tap %s at %.1f ps against %.1f, %d delay cells" $tap $arrival $target $count]
+  utl::info FLW 955 [format "tap %s at %.1f/%.1f ps against %.1f/%.1f, %d delay cells" $tap {*}$arrival {*}$targets $count]
 }
 utl::info FLW 956 "$tap_cells delay cells ahead of the clock taps"
 
