@@ -707,9 +707,11 @@ model section lists them. A row stays open until the run named shows it.
        taps, and both balances take the delay cell count that is best at SS
        and FF together.
      - Port register skew and hold at FF in the fifth run's sign-off.
-     - Open, confirmed: the centre tap's 15 chain cells give 13.4 ps each at
-       FF against 23 ps at SS, and the centre tap ends 115 ps ahead of the
-       strip taps at FF (-77.8 ps of hold, 73.0 ps of port register skew).
+     - Open. In the fourth run the centre tap's 15 chain cells ended 115 ps
+       ahead of the strip taps at FF. In the fifth run no tap has more than
+       ten cells, but the route moved the taps 62 to 147 ps from the
+       global-route estimate, and port register skew fails at every corner
+       (51.5 to 55.0 ps).
    * - 59
      - The straps around the macro pairs close about 30% of the M3 and M5
        tracks there, not a quarter, nine tenths of the blockage that stopped
@@ -732,7 +734,8 @@ model section lists them. A row stays open until the run named shows it.
        the offset is dropped and ``s_axis_tdata`` hold is repaired with
        buffers.
      - Port register skew at SS, TT and FF in the fifth run's sign-off.
-     - Open.
+     - Open, confirmed: the skid registers are the early ones over the limit
+       (55.0, 52.5 and 51.5 ps at SS, TT and FF).
    * - 61
      - The ``cfg_clk`` root chain of BUFx4 cells is sized at SS, while the
        core registers beside ``wb_cfg`` now sit behind trunk stages, so
@@ -743,7 +746,8 @@ model section lists them. A row stays open until the run named shows it.
        trunk stages is the fix if the padding costs setup.
      - Hold at FF on the ``cfg_clk`` to ``clk`` paths in the fifth run's
        sign-off and flat timing.
-     - Open.
+     - Open, confirmed: the worst hold path at FF is ``cfg_clk`` to ``clk``
+       (-90.4 ps).
    * - 62
      - Both inner tile pairs are 130.0 um from the die centre, so "the
        nearer inner pair" picks none, and read per register it splits the
@@ -752,7 +756,7 @@ model section lists them. A row stays open until the run named shows it.
      - The clock hook takes the pair nearer the centroid of all the centre
        registers, so they form one tap; the specification says so.
      - The clock hook's tap list (one ``centre`` tap) in the fifth run.
-     - Open.
+     - Covered: one ``centre`` tap of 787 sinks, on pair 1's trunk net.
    * - 63
      - The centre tap's input hangs 130 um out on the inner pair's trunk
        net, which carries no wide rule because it reaches tile pins. The
@@ -765,4 +769,6 @@ model section lists them. A row stays open until the run named shows it.
        centre tap stays late.
      - The clock hook's balance lines on global-route parasitics and the
        port register skew in the fifth run's sign-off.
-     - Open.
+     - Open. The centre tap was the latest on placement estimates and every
+       tap took cells after it, and the route moved all taps more than the
+       estimate's error on this run.

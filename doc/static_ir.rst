@@ -181,6 +181,14 @@ Both levels meet their shares on both rails and the summed drop passes
 (run top-full-4). The block is not signed off as a whole, for the timing
 and DRC items in its run record, and the figures hold for this layout only.
 
+The fifth run (top-full-5) keeps the same grid and differs in its clock taps
+and a hold repair margin of 25 ps. Its VSS drop is unchanged (1.61%), but its
+VDD drop is 2.26% (14.2 mV) at the west row ends under the north edge by
+macro pair 0 (``hold23561``, 129.74, 139.05 um), where 572 hold buffers of the
+stream inputs gather within 15 um, against rows with no strap near (review
+row 50). The summed drop still passes (2.823% and 2.283%). The figures above
+stay those of the fourth run, which is the better layout for the drop.
+
 
 Hot spots and fixes
 ===================

@@ -230,7 +230,9 @@ finds 8,266 bends on M5 and as many on M6, first at (147.07, 134.44 um) in
 pair 0's channel, on that net; the equal counts point at the V5 vias on
 those wide wires. The rule
 belongs on the trunk and the tap nets only, so the next run takes it off the
-nets that the tree builder makes.
+nets that the tree builder makes. (The fifth run did so and still has 8,482
+bends at the same first point, so this diagnosis was wrong; see
+``top-full-5``.)
 
 Flat timing (``make flat-timing`` with this run's sign-off outputs). The
 func sessions fail at every corner on the top's own paths: setup -65.6 ps at

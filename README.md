@@ -19,15 +19,18 @@ register in yellow and window output stage in cyan; rows enter on the north
 edge and windows leave on the south edge in lane order.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS in both modes
-at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst), sign-off run again on
-the present RTL). The top's fourth full run ([top-full-4](runs/top-full-4.rst))
-routed with no violation, and its sign-off passes 24 checks. The static drop
-now meets the top's 2.0% share (1.85% on VDD, 1.61% on VSS) and the summed
-drop passes, after straps were added around the macro pairs, and the clock
-slew and the trunk's width errors are gone. It fails on setup (-21.8 ps at
-SS), hold (495 endpoints at FF), 3 slew pins, port register skew at TT and
-FF, and 8,266 M5 and M6 bends where the trunk's wide rule reached the taps'
-trees. The ECO stage has not run on this database.
+at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)); in the fifth top run
+it was rebuilt from the committed files on an empty machine and its sign-off
+matched every recorded figure. The top's fourth full run
+([top-full-4](runs/top-full-4.rst)) is still its best: its sign-off passes 24
+checks and fails on setup (-21.8 ps at SS), hold (495 endpoints at FF), 3
+slew pins, port register skew at TT and FF, and 8,266 M5 and M6 bends. The
+fifth run ([top-full-5](runs/top-full-5.rst)) changed the clock taps and the
+hold margin. It routed clean in 1 h 23 min, but the route moved the taps 62
+to 147 ps from their estimate, and its sign-off fails on setup (-120.2 ps),
+hold (-90.4 ps at FF), port register skew, slew, the VDD drop (2.26%) and the
+same bends. Its ECO stage repaired setup, slew and most of hold on extracted
+parasitics, but the ECO route stalled at 3,400 violations and was stopped.
 
 ## Targets and results
 
@@ -56,7 +59,7 @@ commit. The bench figures come from `+test=virus`.
 | top's own cells | about 16,000 (limit 1.5 x 32,000) | 20,940 synthesized, 36,422 at global route | [top-full-4](runs/top-full-4.rst) |
 | whole block | about 200,000 placed cells | 260,190 at global route (36,422 and eight tiles of 27,971) | [top-full-4](runs/top-full-4.rst) |
 | row slots | 6 to 8 | 8, the only count that sustains the rate at every stripe height | [slots-study](runs/slots-study.rst) |
-| top routability | no overflow, routed clean | no overflow, no router violation after 31 passes; 8,266 M5 and 8,266 M6 bends in DRC on the taps' trees, which carry the trunk's triple-width rule | [top-full-4](runs/top-full-4.rst) |
+| top routability | no overflow, routed clean | no overflow, no router violation after 31 passes; 8,266 M5 and 8,266 M6 bends in DRC, cause open (not the trunk's wide rule: 8,482 with it removed in top-full-5, which also routed clean, after 33 passes) | [top-full-4](runs/top-full-4.rst), [top-full-5](runs/top-full-5.rst) |
 | scan chains flush | every chain | tile 4 chains, top 37 chains (32 through the tiles) | `make scan-shift-tile scan-shift-top`, [top-full-1](runs/top-full-1.rst) |
 | control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck` |
 
@@ -78,7 +81,7 @@ flip-flops on a 2:1 outline, and the top is 1043.604 x 139.860 um
 Closed: the specification (`doc/spec.rst`), the port and register behaviour
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
 power workload (`doc/workload.rst`), the memory BIST (`doc/bist.rst`), the static drop record (`doc/static_ir.rst`), the
-review table (`doc/design_review.rst`, 59 rows), the reference model and the slot study,
+review table (`doc/design_review.rst`, 63 rows), the reference model and the slot study,
 the Murphi models of the band row protocol, the RTL of every unit, the
 self-checking testbench (coverage and mutants passing in the sign-off
 run), both levels from the committed files to GDS, the tile
@@ -89,21 +92,23 @@ timing across the hierarchy. Each own check fails on a bad input in
 `tests/cases` (`make checks-faults`, which CI runs, `make sims-faults`,
 `make levels-faults` and `make ir-map-faults`).
 
-Open, each in `signoff/pending` with its figure from `top-full-4`: the
-top's setup, hold, slew, port register skew at TT and FF, the M5 and M6
-bends, the record of its figures, and flat timing.
+Open, each in `signoff/pending` with its figure from `top-full-5`: the
+top's VDD drop, setup, hold, slew, port register skew, the M5 and M6 bends,
+the record of its figures, and flat timing.
 
 Known to be open beyond those rows:
 
-- The taps are balanced with chains of BUFx4 cells against the trunk's wire
-  delay. That holds at SS but not at FF, where the centre tap ends 115 ps
-  ahead of the strip taps, which sets the hold misses and the port register
-  skew at TT and FF ([top-full-4](runs/top-full-4.rst), review row 58).
+- The taps are balanced at SS and FF together on estimated parasitics, but
+  the route moves them by more than any estimate's error
+  ([top-full-5](runs/top-full-5.rst), review rows 58 and 60 to 63), so the
+  balance that counts is the ECO stage's, on extracted parasitics.
 - The ECO stage (`make flow-agnel_wb-eco`, `signoff/agnel_wb_eco.toml`)
   balances the taps on extracted parasitics and repairs hold, slew and setup.
-  On `top-full-3`'s routed database it cleared every timing item before its
-  route, but its detailed route takes about 30 min a pass and it has not run
-  to the end, and `make signoff` signs off the top through it.
+  On `top-full-5` its repair took setup from -121.2 to +0.3 ps and cleared
+  every slew pin before its route, but the route stalled at about 3,400
+  violations, and `make signoff` signs off the top through it.
+- The M5 and M6 bends are not caused by the trunk's wide rule, which
+  `top-full-5` took off the tree nets without change; their cause is open.
 - The tile's own hot spots (0.349% of drop) sit on leaf buffers of its
   register tree. Padding them by two sites left the drop at 0.351% and broke
   the tile's slew limit, so it was taken out ([tile-pad-1](runs/tile-pad-1.rst)).
@@ -135,7 +140,7 @@ level.
 | `make flow-wb_tile-final top-tile-views` | the tile to GDS and its views (LEF, Liberty per corner, GDS) |
 | `make flow-agnel_wb-final` | the top to GDS on the tile's views |
 | `make latency check-tile-targets check-top-targets` | latencies on the virus run, outline, channels, SLVT share |
-| `make scan-shift-tile scan-shift-top reset-xcheck` | scan shift through every chain, the four-state reset check |
+| `make scan-shift-tile scan-shift-top reset-xcheck` | scan shift through every chain (the top's ECO netlist, or `SCAN_TOP_NETLIST`), the four-state reset check |
 | `make flat-timing ir-sum` | flat timing in every mode and corner, the drop summed over the levels |
 | `make ir-maps` | the drop maps per rail under `runs/pictures` |
 | `make model` | the Murphi models (outside CI, about three minutes) |
@@ -145,9 +150,10 @@ level.
 
 Every flow stage keeps a database and a stamp of its inputs' content, so a
 changed input redoes only its stage and those after it. Build output goes to
-`build/`, which may be a link to a cache folder. The tile's flow takes about
-50 minutes on eight threads, the top's about 2 h 50 min (most of it in
-detailed routing), and each level's sign-off 10 and 40 minutes.
+`build/`, which may be a link to a cache folder. From an empty build folder
+the tile's flow takes about 45 minutes on eight threads and the top's about
+2 h 25 min, 1 h 23 min of it in detailed routing (`top-full-5`), and each
+level's sign-off about 10 and 30 minutes.
 
 ## Repository
 
