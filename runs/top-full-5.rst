@@ -250,10 +250,14 @@ Run on this run's sign-off outputs and final database:
   (2.823%) on VDD and 14.38 mV (2.283%) on VSS at 1.25 times.
 - ``make check-top-targets``: pass, channels with no cell, SLVT 3,927 of
   44,195 cells (8.89%).
-- ``make flat-timing TOP_SIGNOFF=build/signoff/agnel_wb``: fails in func at
-  SS, setup -135.7 ps and hold -20.8 ps (FLAT_RESULT).
+- ``make flat-timing TOP_SIGNOFF=build/signoff/agnel_wb``: fails in all six
+  sessions. Func misses setup by 135.7 ps at SS, and both modes miss hold by
+  20.8, 21.0 and 90.4 ps at SS, TT and FF, the same paths as the sign-off.
+  Shift meets setup. The tiles' mean register latencies in the flat
+  analysis spread from 707.7 to 777.8 ps at SS and from 477.4 to 535.1 ps at
+  FF, the inner tiles latest.
 - ``make scan-shift-top`` on this run's netlist (``SCAN_TOP_NETLIST``):
-  SCAN_RESULT.
+  pass, 37 chains (6,654 scan registers of the top's own).
 - The latencies, the four-state reset check, the tile's targets and the
   tile's scan shift ran on the rebuilt tile and the RTL and pass.
 
