@@ -261,6 +261,17 @@ Run on this run's sign-off outputs and final database:
 - The latencies, the four-state reset check, the tile's targets and the
   tile's scan shift ran on the rebuilt tile and the RTL and pass.
 
+Hand-off views
+--------------
+
+``make views-agnel_wb views-agnel_wb-picture`` with ``TOP_FINAL_TARGET``,
+``TOP_FINAL_STAMP`` and ``TOP_FINAL_RESULTS`` pointed at this run's final
+stage (the targets default to the ECO stage's) wrote the top's GDS, LEF
+abstract, netlist, SDC of both modes, and SPEF and Liberty at SS, TT and FF
+under ``build/views/agnel_wb``, and ``pictures/agnel_wb_routed_gds.png``
+from the GDS. ``make views-wb_tile`` wrote the tile's. They are views of a
+layout that is not signed off, and were not checked beyond being written.
+
 Next
 ----
 

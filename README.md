@@ -18,6 +18,12 @@ The placed tile: slot registers in green, walk control in magenta, tap
 register in yellow and window output stage in cyan; rows enter on the north
 edge and windows leave on the south edge in lane order.
 
+<img src="runs/pictures/agnel_wb_routed_gds.png" width="800" alt="routed agnel_wb">
+
+The routed top of `top-full-5` from its hand-off GDS (M3 to M7): the eight
+tiles along the south edge, the broadcast strip above them and the four band
+macro pairs under the north edge.
+
 **The design is not signed off.** The tile gives SIGNOFF PASS in both modes
 at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)); in the fifth top run
 it was rebuilt from the committed files on an empty machine and its sign-off
