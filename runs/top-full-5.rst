@@ -6,7 +6,7 @@ whose build folders were empty, so every stage was rebuilt: the tile from its
 RTL through its route and views, then the top from synthesis.
 ``make flow-agnel_wb-final`` on eight threads pinned to eight cores.
 
-The rebuilt tile gives the same layout as ``tile-full-1``. Its sign-off
+The rebuilt tile gives the figures of ``tile-full-1``. Its sign-off
 (``signoff run signoff/wb_tile.toml -j 7``) gives ``SIGNOFF PASS wb_tile: 28
 passed``, and the record check matches every figure in ``runs/signoff.csv``
 (setup +42.2 ps at SS, hold +5.6 ps at FF, 18.819 mW, 159,913 um of wire).
@@ -48,7 +48,7 @@ The targets are now taken after the first pass, and a step outside 12 to
 second try put the taps within 540.8 to 605.9 ps at SS and 310.5 to 350.1 ps
 at FF (``skid1`` 53 ps over, from a step of 6.8 ps at FF that passed the
 range). On global-route parasitics they spread from 564.4/330.9 ps
-(``band3``, which is balanced 80 ps early) to 661.8/388.3 ps (``skid1``),
+(``band3``, offset included) to 661.8/388.3 ps (``skid1``),
 and every tap but ``skid1`` took one to four more cells.
 
 Hold repair in the clock hook, on placement estimates with the 25 ps margin,
@@ -75,7 +75,7 @@ it then found 726 hold endpoints and inserted 419 hold buffers. The stage's
 report gives -55.8 ps and -283.8 ps TNS at SS, worst on ``s_axis_tdata[35]``
 to ``u_ingress.head_data[35]``. That path carries eight hold buffers, and its
 capture register on the ``ingress0`` tap is clocked 49 ps before the port
-budgets' reference register on ``ingress1``::
+budgets' reference register on ``ingress1`` (the report's lines, abridged)::
 
     clk_trunk_pair1_1/Y (BUFx24_ASAP7_75t_L)              276.21
     u_ingress.head_data[226]$_DFFE_PP_/CLK                 657.79   (reference)
