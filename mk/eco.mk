@@ -1,15 +1,24 @@
 # hold, slew and routing repair on the routed top, written as the flow variant eco; needs mk/flow.mk
-AGNEL_WB_ECO_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco.tcl clock_taps.tcl config.mk flow.sdc func.sdc layer_rc.tcl)
+AGNEL_WB_ECO_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco.tcl clock_taps.tcl grid_patches.tcl config.mk flow.sdc func.sdc layer_rc.tcl)
 
 .PHONY: flow-agnel_wb-eco signoff-top-eco
+
+# margins of the repair on extracted parasitics, for the change that the route brings
+ECO_SETUP_MARGIN := 15
+ECO_HOLD_MARGIN := 15
+
+# The stage routes every net again, so it runs on twelve threads pinned to twelve cores, with nothing
+# beside it: the route takes about 30 GB.
+ECO_CORES := 12
+ECO_CPUS := 0-11
 
 # eco.tcl writes the variant's 6_1_fill database and SDC, and the flow's own final report and GDS merge
 # then make its database, DEF, netlist, parasitics and GDS (with the tiles' layouts).
 flow-agnel_wb-eco: flow-agnel_wb-final
-	@$(call flow_stage,agnel_wb,eco,$(FLOW_STAMPS)/agnel_wb.final.done,$(AGNEL_WB_ECO_INPUTS),$(agnel_wb_SETTINGS)) \
-		$(call flow_orfs,agnel_wb) FLOW_VARIANT=eco \
+	@$(call flow_stage,agnel_wb,eco,$(FLOW_STAMPS)/agnel_wb.final.done,$(AGNEL_WB_ECO_INPUTS),$(agnel_wb_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CORES)) \
+		$(call flow_orfs,agnel_wb,$(ECO_CPUS),$(ECO_CORES)) FLOW_VARIANT=eco \
 		ECO_START_ODB=$(call flow_results,agnel_wb)/6_final.odb ECO_START_SPEF=$(call flow_results,agnel_wb)/6_final.spef \
-		ECO_ROUTE_DRC=$(FLOW_BUILD)/reports/asap7/agnel_wb/base/5_route_drc.rpt \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/agnel_wb/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		run do-6_report do-gds
 

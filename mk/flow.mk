@@ -12,11 +12,12 @@ FLOW_CPUS ?= 0-7
 # DFFHQx4 has no scan twin: without it synthesis maps every register to DFFHQN, which the scan swap replaces by SDFH.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-flow_orfs = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_BUILD) \
+# design $(1), and optionally cores $(2) and a thread count $(3) in place of the flow's
+flow_orfs = taskset -c $(or $(2),$(FLOW_CPUS)) $(MAKE) --no-print-directory -C $(FLOW_BUILD) \
 	--file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
-	NUM_CORES=$(FLOW_CORES) \
+	NUM_CORES=$(or $(3),$(FLOW_CORES)) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 flow_results = $(FLOW_BUILD)/results/asap7/$(1)/base

@@ -42,27 +42,48 @@ proc report_corners {stage} {
 }
 report_corners start
 
-# cells and connections before the repair
+# cells before the repair
 remove_fillers
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-set connections {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+
+# The flow padded the stream inputs for hold on placement estimates, with its 25 ps margin and the
+# taps up to 85 ps apart, so their paths carry about five buffers each and miss setup. The
+# buffers behind each stream input go, and hold is repaired again below on the balanced clock.
+set stream_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^s_axis_t(data|user|last|valid)} [$bterm getName]]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          if {[string match hold* [$inst getName]]} {
+            lappend stream_buffers [$inst getName]
+          }
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
   }
 }
+if {[llength $stream_buffers] > 0} {
+  remove_buffers {*}$stream_buffers
+}
+utl::info FLW 961 "[llength $stream_buffers] hold buffers taken off the stream inputs"
 
-global_route -start_incremental
-
-# Clock taps balanced again on extracted parasitics. The flow balanced them on placement estimates, and
-# the routed trunk's long wires left the centre tap about 90 ps ahead of the far taps at SS, which set
-# both the port register skew and the setup miss into the ingress ready register. Each tap that is early
-# gets a chain of BUFx4 cells ahead of it, one for each 23 ps that a chain cell adds at SS, with the
-# offsets of the flow's balance. The wires of the changed nets are not extracted until after the route,
-# so the count is worked out once from the extracted arrivals at SS and FF and the steps.
+# Clock taps balanced again on extracted parasitics, since the route moves them 62 to 147 ps from the
+# flow's balance on estimates. Each tap that is early gets a chain of BUFx4 cells ahead of it, with the
+# count that is best at SS and FF together. The band macros keep their 80 ps lead. The skid registers
+# lose theirs, because with it they set the port register skew, and their hold is repaired instead. The
+# changed nets are not extracted until after the route, so the count is worked out once.
 source [file join [file dirname [info script]] clock_taps.tcl]
 set tile_insertion [dict create]
 foreach corner {slow fast} {
@@ -76,7 +97,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   if {[regexp {^clk_tap_(.+)$} $name match tap]} {
-    set lead [expr {[string match band* $tap] ? 80.0 : [string match skid* $tap] ? 25.0 : 0.0}]
+    set lead [expr {[string match band* $tap] ? 80.0 : 0.0}]
     set offset [list $lead $lead]
     set sinks [clock_sinks [[$inst findITerm Y] getNet]]
     dict set tap_loads $tap $name/A
@@ -109,40 +130,65 @@ dict for {tap arrival} $tap_arrivals {
 }
 utl::info FLW 956 "$tap_cells delay cells ahead of the clock taps"
 
+# The port budgets count from the registers' mean clock arrival, measured when the constraints are
+# read, so they are read again on the balanced clock.
+read_sdc $::env(FLOW_SDC)
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $::env(ECO_START_SPEF)
+}
+report_corners balance
+
 # The slow pins are on the broadcast tree's last stage, where each driver feeds the row inputs of two
 # tiles up to 300 um apart. The flow sized those drivers on placement estimates.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# hold at every corner on extracted parasitics, with the flow's margin
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# setup first, so that its upsizing does not take back the hold repair
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 
-# repair_timing leaves a few endpoints unrepaired (RSZ-0064), among them the tiles' scan inputs, so
-# each endpoint still short of its hold check gets a buffer of its own beside the pin, in rounds until
-# none is short, as long as its setup slack can take another buffer
+# hold at every corner on extracted parasitics
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# repair_timing leaves endpoints unrepaired (RSZ-0064) where its buffer would go on a pin that setup
+# needs, such as the cfg_clk to clk bits, whose D pins share a multiplexer with core paths. Each
+# endpoint still within the margin gets a buffer on the pin of its worst hold path that has the most setup slack,
+# one a round, until none is left. The paths go stale once a buffer is in and may crash the timer when
+# slacks are asked in between, so each round lists them by name first.
+set setup_floor [expr {$::env(ECO_SETUP_MARGIN) + 20.0}]
 set count 0
-for {set round 0} {$round < 6} {incr round} {
-  # the paths go stale once a buffer is in, so the endpoints are listed first
+for {set round 0} {$round < 16} {incr round} {
   set short {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 2000 -endpoint_path_count 1] {
+    set pins {}
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack] $pins
   }
   set added 0
-  foreach {name slack} $short {
-    set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
+  set used [dict create]
+  foreach {endpoint slack pins} $short {
+    set best {}
+    set best_setup $setup_floor
+    foreach name $pins {
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup >= $best_setup && ![dict exists $used $name] && [sta::sta_to_db_pin [get_pins $name]] ne "NULL"} {
+        set best $name
+        set best_setup $setup
+      }
+    }
+    if {$best eq {}} {
+      utl::warn FLW 957 "$endpoint hold slack $slack: no pin on its path with $setup_floor ps of setup slack"
       continue
     }
-    set setup [get_property $pin slack_max]
-    if {$setup < 60.0} {
-      utl::warn FLW 957 "$name hold slack $slack, setup slack $setup: no buffer"
-      continue
-    }
-    set box [$iterm getBBox]
-    utl::info FLW 954 "$name hold slack $slack"
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-      -buffer_name hold_end_$count -net_name hold_end_${count}_out
+    dict set used $best 1
+    set box [[sta::sta_to_db_pin [get_pins $best]] getBBox]
+    utl::info FLW 954 [format "%s hold slack %.1f ps: buffer at %s (setup slack %.1f ps)" $endpoint $slack $best $best_setup]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [get_pins $best]]] \
+      -load_pins [list $best] -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name hold_eco_$count -net_name hold_eco_${count}_out
     incr count
     incr added
   }
@@ -150,8 +196,10 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
 }
-repair_timing -setup -skip_buffer_removal
+utl::info FLW 962 "$count hold buffers on the paths that repair_timing left"
 report_corners repair
+
+source [file join [file dirname [info script]] grid_patches.tcl]
 
 # only new and resized cells move
 set locked {}
@@ -169,94 +217,18 @@ foreach inst $locked {
 }
 check_placement
 
-# nets on new, resized or moved cells, nets whose pins changed, and nets in the router's leftover errors
-set reroute {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name]
-      && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set reroute [$net getName] $net
-    }
-  }
-}
+# Every signal and clock net is routed again, from a new global route. A route of the changed nets
+# alone stalled at about 3,400 shorts against the old wires, which it did not move.
+set rerouted 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  if {![dict exists $connections $name]
-      || [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-    dict set reroute $name $net
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-set report [open $::env(ECO_ROUTE_DRC)]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-    dict set reroute $name $net
-  }
-}
-close $report
-foreach net [dict values $reroute] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 952 "[dict size $reroute] nets to route again"
-
-global_route -end_incremental
-
-# The router routes every net that has guides again, on top of its old wires, so the nets that keep
-# their wires give up their guides until the route is done.
-set held_guides {}
-foreach net [$block getNets] {
-  if {[dict exists $reroute [$net getName]]} {
-    continue
-  }
-  dict set held_guides [$net getName] [lmap guide [$net getGuides] \
-    {list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]}]
-  $net clearGuides
-}
-proc restore_guides {net guides} {
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested
-    odb::dbGuide_create $net $layer $via_layer $box $congested
-  }
-}
-
-# On a routed database the router can stop with DRT-1231 at a pin of a net that was not touched. That
-# net gets its guides back and loses its wires, and the route runs again.
-set route_log $::env(LOG_DIR)/6_eco_route.log
-for {set attempt 1} {[catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1}} message]} {incr attempt} {
-  set file [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    utl::warn FLW 953 "[$net getName] at $pin routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {[dict exists $held_guides [$net getName]]} {
-      restore_guides $net [dict get $held_guides [$net getName]]
-      dict unset held_guides [$net getName]
-    }
-  }
-}
-
-dict for {name guides} $held_guides {
-  restore_guides [$block findNet $name] $guides
-}
+utl::info FLW 952 "$rerouted nets to route again"
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
