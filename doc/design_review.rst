@@ -493,7 +493,9 @@ model section lists them. A row stays open until the run named shows it.
      - A larger top share (about 130 ps) if the flat timing shows a miss.
      - Flat timing of ``scan_in[4k]`` to ``scan_in[4k+3]`` in the functional
        mode.
-     - Open.
+     - Open, confirmed: in run top-eco-1 flat timing misses setup by 85.4 ps
+       at SS at ``scan_in[14]`` into tile 3's scan input in the functional
+       mode.
    * - 38
      - The tile's row and control inputs had no minimum input delay, so at
        FF in the shift mode 15 ``row_data`` paths missed hold by 4.1 ps, and
@@ -711,7 +713,11 @@ model section lists them. A row stays open until the run named shows it.
        ahead of the strip taps at FF. In the fifth run no tap has more than
        ten cells, but the route moved the taps 62 to 147 ps from the
        global-route estimate, and port register skew fails at every corner
-       (51.5 to 55.0 ps).
+       (51.5 to 55.0 ps). The ECO stage balanced the taps again on extracted
+       parasitics at SS and FF (run top-eco-1): port register skew passes at
+       TT and FF and misses by 1.1 ps at SS, but a gated tree inside the
+       ``gates1`` tap now reaches its registers 146 ps after ``gates2`` at
+       FF, which the balance of mean arrivals does not see.
    * - 59
      - The straps around the macro pairs close about 30% of the M3 and M5
        tracks there, not a quarter, nine tenths of the blockage that stopped
@@ -734,8 +740,12 @@ model section lists them. A row stays open until the run named shows it.
        the offset is dropped and ``s_axis_tdata`` hold is repaired with
        buffers.
      - Port register skew at SS, TT and FF in the fifth run's sign-off.
-     - Open, confirmed: the skid registers are the early ones over the limit
-       (55.0, 52.5 and 51.5 ps at SS, TT and FF).
+     - Fixed in the ECO stage: the offset is dropped and the skid
+       registers' hold is repaired with buffers. The fifth run's sign-off
+       had confirmed the fault (55.0, 52.5 and 51.5 ps at SS, TT and FF).
+       In run top-eco-1 the skew is 48.1 ps at SS, with 6 of 1,085 port
+       registers over, ``u_ingress.skid_data[408]`` late, and within the
+       limit at TT and FF. Open until the skew passes.
    * - 61
      - The ``cfg_clk`` root chain of BUFx4 cells is sized at SS, while the
        core registers beside ``wb_cfg`` now sit behind trunk stages, so
@@ -747,7 +757,14 @@ model section lists them. A row stays open until the run named shows it.
      - Hold at FF on the ``cfg_clk`` to ``clk`` paths in the fifth run's
        sign-off and flat timing.
      - Open, confirmed: the worst hold path at FF is ``cfg_clk`` to ``clk``
-       (-90.4 ps).
+       (-90.4 ps). The ECO stage padded these bits on the pin of each path
+       with the most setup slack, and in run top-eco-1 they meet hold but
+       set the worst setup path (-72.7 ps, ``u_cfg.geometry_request`` to
+       ``u_ingress.staged_height[2]``, 16 hold buffers and delay cells), so
+       the padding does cost setup. The ECO's tap balance left ``cfg_clk``
+       about 200 ps ahead of ``clk`` at SS and FF, which it should balance
+       too, and the trunk-stage run for ``cfg_clk`` remains the fix for the
+       scaling.
    * - 62
      - Both inner tile pairs are 130.0 um from the die centre, so "the
        nearer inner pair" picks none, and read per register it splits the

@@ -150,7 +150,7 @@ Figures of the sign-off's IR check at the virus power, and of ``make ir-sum``
 at 1.25 times, which adds the tile's drop at each tile's hot spot to the
 top's drop there.
 
-.. list-table:: Static drop, runs top-full-4 and tile-full-1
+.. list-table:: Static drop, runs top-eco-1 and tile-full-1
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -163,31 +163,33 @@ top's drop there.
      - 1.85% (11.7 mV)
      - 1.61% (10.1 mV)
      - 2.0%
-     - Tile 4's pins (VDD, 586.82, 35.46 um), the window port buffers on
-       the south edge (VSS, ``output4826`` at 838.05, 1.62 um)
+     - Tile 4's pins (VDD, 586.82, 35.46 um), the row of window port
+       buffers on the south edge (VSS, 838.08, 1.62 um)
    * - Tile, supply pins to cells
      - 0.346% (2.18 mV)
      - 0.349% (2.20 mV)
      - 0.4%
      - The register tree's leaf buffers near y = 11 um
    * - Both, at 1.25 times
-     - 2.745% (17.3 mV)
-     - 2.280% (14.4 mV)
+     - 2.749% (17.3 mV)
+     - 2.283% (14.4 mV)
      - 3%
      - The tiles' own hot spots (``g_tile[4].u_tile/clkload2`` on VDD,
        ``g_tile[2].u_tile/clkbuf_3_1__f_clk_regs`` on VSS)
 
 Both levels meet their shares on both rails and the summed drop passes
-(run top-full-4). The block is not signed off as a whole, for the timing
-and DRC items in its run record, and the figures hold for this layout only.
+(run top-eco-1, the ECO stage on the fifth run's routed database). The block
+is not signed off as a whole, for the timing items in its run record, and
+the figures hold for this layout only.
 
 The fifth run (top-full-5) keeps the same grid and differs in its clock taps
-and a hold repair margin of 25 ps. Its VSS drop is unchanged (1.61%), but its
-VDD drop is 2.26% (14.2 mV) at the west row ends under the north edge by
-macro pair 0 (``hold23561``, 129.74, 139.05 um), where 572 hold buffers of the
-stream inputs gather within 15 um, against rows with no strap near (review
-row 50). The summed drop still passes (2.823% and 2.283%). The figures above
-stay those of the fourth run, which is the better layout for the drop.
+and a hold repair margin of 25 ps. Its VDD drop was 2.26% (14.2 mV) at the
+west row ends under the north edge by macro pair 0 (``hold23561``, 129.74,
+139.05 um), where 572 hold buffers of the stream inputs gathered within
+15 um, against rows with no strap near (review row 50). The ECO stage took
+the 2,570 hold buffers of the stream inputs off and repaired their hold again
+on the balanced clock, and the VDD peak went back to the tile pins, as in the
+fourth run (1.85% in both).
 
 
 Hot spots and fixes
@@ -243,6 +245,15 @@ Hot spots and fixes
      - Tile 4's pins (VDD) and the window port buffers (VSS); in pair 2's
        channel 8.3 mV on VDD (18.5 mV before), in pair 1's 7.2 mV on VSS
        (14.9 mV before), under macro 4 4.9 mV
+   * - top-full-5, sign-off
+     - As above; hold margin of 25 ps in the flow
+     - 2.26 / 1.61%
+     - 572 hold buffers of the stream inputs at pair 0's west row ends
+       (129.74, 139.05 um) on VDD
+   * - top-eco-1, sign-off
+     - As above; the stream inputs' hold buffers taken off and repaired again
+     - 1.85 / 1.61%
+     - Tile 4's pins (VDD) and the window port buffer row (VSS)
 
 .. list-table:: Hot spots and fixes, tile
    :header-rows: 1
@@ -278,8 +289,10 @@ Maps
 
 The maps give the worst drop in each 1 um bin (``make ir-maps``, or
 ``scripts/ir_map.py`` on a sign-off run's voltages). The top's maps of the
-final grid, run top-full-4, are ``runs/pictures/agnel_wb_ir_VDD_4.png`` and
-``agnel_wb_ir_VSS_4.png``, those of run top-full-3
+final grid, run top-eco-1, are ``runs/pictures/agnel_wb_ir_VDD_eco1.png`` and
+``agnel_wb_ir_VSS_eco1.png``, those of run top-full-5 ``agnel_wb_ir_VDD_5.png``
+and ``agnel_wb_ir_VSS_5.png``, those of run top-full-4 ``agnel_wb_ir_VDD_4.png``
+and ``agnel_wb_ir_VSS_4.png``, those of run top-full-3
 ``agnel_wb_ir_VDD_3.png`` and ``agnel_wb_ir_VSS_3.png``, those of run top-full-1 ``agnel_wb_ir_VDD.png``
 and ``agnel_wb_ir_VSS.png``, and the tile's ``wb_tile_ir_VDD.png`` and
 ``wb_tile_ir_VSS.png``.

@@ -229,7 +229,8 @@ the tree nets) was therefore wrong. Every marker is a 2.5 nm square, and
 they gather in the macro pairs' channels and along the strip at y = 100 to
 130 um. The structure that draws them has not been found. The channel
 straps and their via stacks are the next suspect, since they came in with
-the fourth run together with the wide rule.
+the fourth run together with the wide rule. The ECO run ``top-eco-1`` found the cause: the
+channel straps' copied via stacks lack pdngen's enclosure patches.
 
 Size. The top has 44,195 cells of its own in the final database (36,422 in
 the fourth run, counted the same way by ``make check-top-targets``). Most of

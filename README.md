@@ -20,23 +20,21 @@ edge and windows leave on the south edge in lane order.
 
 <img src="runs/pictures/agnel_wb_routed_gds.png" width="800" alt="routed agnel_wb">
 
-The routed top of `top-full-5` from its hand-off GDS (M3 to M7): the eight
-tiles along the south edge, the broadcast strip above them and the four band
-macro pairs under the north edge.
+The routed top after its ECO stage (`top-eco-1`) from its hand-off GDS (M3
+to M7): the eight tiles along the south edge, the broadcast strip above them
+and the four band macro pairs under the north edge.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS in both modes
 at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)); in the fifth top run
 it was rebuilt from the committed files on an empty machine and its sign-off
-matched every recorded figure. The top's fourth full run
-([top-full-4](runs/top-full-4.rst)) is still its best: its sign-off passes 24
-checks and fails on setup (-21.8 ps at SS), hold (495 endpoints at FF), 3
-slew pins, port register skew at TT and FF, and 8,266 M5 and M6 bends. The
-fifth run ([top-full-5](runs/top-full-5.rst)) changed the clock taps and the
-hold margin. It routed clean in 1 h 23 min, but the route moved the taps 62
-to 147 ps from their estimate, and its sign-off fails on setup (-120.2 ps),
-hold (-90.4 ps at FF), port register skew, slew, the VDD drop (2.26%) and the
-same bends. Its ECO stage repaired setup, slew and most of hold on extracted
-parasitics, but the ECO route stalled at 3,400 violations and was stopped.
+matched every recorded figure. The top's best database is the ECO stage on
+the fifth run's routed top ([top-eco-1](runs/top-eco-1.rst)). Its sign-off
+passes 27 checks, DRC and the static drop among them, and fails on setup
+(-72.7 ps at SS, `cfg_clk` to `clk` bits with long hold chains), hold
+(-45.3 ps at FF, 261 endpoints on the broadcast tree), port register skew at
+SS (48.1 against 47.06 ps), clock slew at TT (6 pins), and 21 slew and 4
+capacitance pins on buffers that the ECO placed. The ECO's repair ran on
+wire-load estimates for its new nets, and its full route moved the clock.
 
 ## Targets and results
 
@@ -46,26 +44,26 @@ commit. The bench figures come from `+test=virus`.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, setup at SS, TT, FF, tile | 941.176 ps, met | SIGNOFF PASS, worst +42.2 ps (SS) | [tile-full-1](runs/tile-full-1.rst) |
-| core clock, setup at SS, TT, FF, top | 941.176 ps, met | -21.8 ps at SS on 15 endpoints (s_axis_tvalid to the ingress skid_row registers) | [top-full-4](runs/top-full-4.rst) |
-| hold at SS, TT, FF | met | tile +5.6 ps (FF); top -77.8 ps at FF (495 endpoints), -57.0 ps at TT | [tile-full-1](runs/tile-full-1.rst), [top-full-4](runs/top-full-4.rst) |
-| slew at SS | at most 0.32 ns | tile met; top 3 pins over, worst 0.391 ns; clock slew met | [top-full-4](runs/top-full-4.rst) |
-| port register skew | within 5% of the period | tile 10.0 ps; top met at SS, 63.5 ps at TT and 73.0 ps at FF (50 of 1,085 ingress registers over) | [top-full-4](runs/top-full-4.rst) |
+| core clock, setup at SS, TT, FF, top | 941.176 ps, met | -72.7 ps at SS on 102 endpoints (`cfg_clk` to `clk` bits and stream inputs) | [top-eco-1](runs/top-eco-1.rst) |
+| hold at SS, TT, FF | met | tile +5.6 ps (FF); top -45.3 ps at FF (261 endpoints), -30.6 ps at TT, -12.4 ps at SS | [tile-full-1](runs/tile-full-1.rst), [top-eco-1](runs/top-eco-1.rst) |
+| slew at SS | at most 0.32 ns | tile met; top 21 pins over, worst 0.736 ns, and 4 capacitance pins, on ECO buffers; clock slew 63.1 ps at TT on 6 pins against 60 ps | [top-eco-1](runs/top-eco-1.rst) |
+| port register skew | within 5% of the period | tile 10.0 ps; top 48.1 ps at SS (6 of 1,085 registers over), met at TT and FF | [top-eco-1](runs/top-eco-1.rst) |
 | ingress throughput | at least 0.995 segments per cycle | 1.0000 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
 | windows per tile | at least 0.746 per cycle (lowest tile) | 0.7495 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
 | band read to slot write | at most 7 cycles | 6 cycles on every tile | `make latency` on `+test=virus`, [top-full-1](runs/top-full-1.rst) |
 | completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-full-1](runs/top-full-1.rst) |
 | static drop, tile at virus power | 0.4% per rail (0.5% at 1.25 times) | VDD 0.346%, VSS 0.349% | [tile-full-1](runs/tile-full-1.rst) |
-| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.85%, VSS 1.61% (2.94% and 2.36% in top-full-3, 3.79% and 3.68% in top-full-1) | [top-full-4](runs/top-full-4.rst) |
-| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.745% (17.3 mV), VSS 2.280% (14.4 mV) | `make ir-sum`, [top-full-4](runs/top-full-4.rst) |
+| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.85%, VSS 1.61% (2.26% VDD in top-full-5, 3.79% and 3.68% in top-full-1) | [top-eco-1](runs/top-eco-1.rst) |
+| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.749% (17.3 mV), VSS 2.283% (14.4 mV) | `make ir-sum`, [top-eco-1](runs/top-eco-1.rst) |
 | tile utilization | 58% | 58.20% placed, 63.61% routed | [tile-full-1](runs/tile-full-1.rst) |
 | tile outline | 2:1, long edges north and south | 124.74 x 62.37 um, 2.0000 | [tile-full-1](runs/tile-full-1.rst) |
 | channels between tiles | at most 10 um, plain | 5.292 um, no cell | [top-full-1](runs/top-full-1.rst) |
-| SLVT share | at most 25% of cells at each level | tile 7.98%, top 10.87% (3,960 of 36,422) | [tile-full-1](runs/tile-full-1.rst), [top-full-4](runs/top-full-4.rst) |
+| SLVT share | at most 25% of cells at each level | tile 7.98%, top 9.03% (3,933 of 43,578) | [tile-full-1](runs/tile-full-1.rst), [top-eco-1](runs/top-eco-1.rst) |
 | tile cells | about 23,000 (limit 1.5 x 46,000) | 25,335 synthesized | [tile-full-1](runs/tile-full-1.rst) |
 | top's own cells | about 16,000 (limit 1.5 x 32,000) | 20,940 synthesized, 36,422 at global route | [top-full-4](runs/top-full-4.rst) |
 | whole block | about 200,000 placed cells | 260,190 at global route (36,422 and eight tiles of 27,971) | [top-full-4](runs/top-full-4.rst) |
 | row slots | 6 to 8 | 8, the only count that sustains the rate at every stripe height | [slots-study](runs/slots-study.rst) |
-| top routability | no overflow, routed clean | no overflow, no router violation after 31 passes; 8,266 M5 and 8,266 M6 bends in DRC, cause open (not the trunk's wide rule: 8,482 with it removed in top-full-5, which also routed clean, after 33 passes) | [top-full-4](runs/top-full-4.rst), [top-full-5](runs/top-full-5.rst) |
+| top routability | no overflow, routed clean | no overflow, no router violation after 40 passes; DRC passes (the M5 and M6 bends of earlier runs were via stacks of the channel straps without their enclosure patches, which the ECO adds) | [top-eco-1](runs/top-eco-1.rst) |
 | scan chains flush | every chain | tile 4 chains, top 37 chains (32 through the tiles) | `make scan-shift-tile scan-shift-top`, [top-full-1](runs/top-full-1.rst) |
 | control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck` |
 
@@ -98,23 +96,22 @@ timing across the hierarchy. Each own check fails on a bad input in
 `tests/cases` (`make checks-faults`, which CI runs, `make sims-faults`,
 `make levels-faults` and `make ir-map-faults`).
 
-Open, each in `signoff/pending` with its figure from `top-full-5`: the
-top's VDD drop, setup, hold, slew, port register skew, the M5 and M6 bends,
-the record of its figures, and flat timing.
+Open, each in `signoff/pending` with its figure from `top-eco-1`: the
+top's setup, hold, port register skew at SS, clock slew at TT, slew and
+capacitance on the ECO's buffers, the record of its figures, and flat timing.
 
 Known to be open beyond those rows:
 
-- The taps are balanced at SS and FF together on estimated parasitics, but
-  the route moves them by more than any estimate's error
-  ([top-full-5](runs/top-full-5.rst), review rows 58 and 60 to 63), so the
-  balance that counts is the ECO stage's, on extracted parasitics.
 - The ECO stage (`make flow-agnel_wb-eco`, `signoff/agnel_wb_eco.toml`)
-  balances the taps on extracted parasitics and repairs hold, slew and setup.
-  On `top-full-5` its repair took setup from -121.2 to +0.3 ps and cleared
-  every slew pin before its route, but the route stalled at about 3,400
-  violations, and `make signoff` signs off the top through it.
-- The M5 and M6 bends are not caused by the trunk's wide rule, which
-  `top-full-5` took off the tree nets without change; their cause is open.
+  balances the taps, repairs slew, setup and hold on extracted parasitics,
+  patches the supply via stacks and routes every net again. Its repair gave
+  setup +0.1 ps and hold +10.4 ps at FF on wire-load estimates for the new
+  nets, and the routed result misses both ([top-eco-1](runs/top-eco-1.rst)).
+  A second round on the ECO's own parasitics is the next step.
+- The `cfg_clk` root chain scales from SS to FF unlike the trunk, so its
+  crossings into `clk` need long hold chains that cost setup (review row 61).
+- The channel straps still draw their via stacks without the enclosure
+  patches in the floorplan; the ECO stage adds them.
 - The tile's own hot spots (0.349% of drop) sit on leaf buffers of its
   register tree. Padding them by two sites left the drop at 0.351% and broke
   the tile's slew limit, so it was taken out ([tile-pad-1](runs/tile-pad-1.rst)).
