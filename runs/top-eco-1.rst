@@ -121,6 +121,9 @@ passed, failed ``slack``, ``clocks``, ``electrical`` and ``record``. DRC,
 static drop, routing, LVS, equivalence, the frozen items (ports, logic, pins,
 pin order, outline, and the V7 to M9 supply layers), the goal of at most 2,570
 removed cells, gatesim, coverage, mutants and power pass.
+Run again with the pending rows of this run (``--out`` of its own), the
+same checks give ``SIGNOFF OPEN agnel_wb-eco (not signed off): 27 passed;
+open: slack, clocks, electrical, record``.
 
 ============================ ============================ ============================
  item                         top-full-5                   this run
