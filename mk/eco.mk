@@ -26,3 +26,25 @@ $(FLOW_STAMPS)/agnel_wb.eco.done: flow-agnel_wb-eco
 
 signoff-top-eco: flow-agnel_wb-eco top-tile-views band-liberty
 	signoff run signoff/agnel_wb_eco.toml
+
+# The second round reads the first round's routed database and parasitics, and routes only the nets
+# that it changes.
+AGNEL_WB_ECO2_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco2.tcl config.mk flow.sdc func.sdc layer_rc.tcl)
+ECO2_SETUP_MARGIN := 10
+ECO2_HOLD_MARGIN := 10
+ECO2_START := $(FLOW_BUILD)/results/asap7/agnel_wb/eco
+
+.PHONY: flow-agnel_wb-eco2 signoff-top-eco2
+
+flow-agnel_wb-eco2: flow-agnel_wb-eco
+	@$(call flow_stage,agnel_wb,eco2,$(FLOW_STAMPS)/agnel_wb.eco.done,$(AGNEL_WB_ECO2_INPUTS),$(agnel_wb_SETTINGS) $(ECO2_SETUP_MARGIN) $(ECO2_HOLD_MARGIN) $(ECO_CORES)) \
+		$(call flow_orfs,agnel_wb,$(ECO_CPUS),$(ECO_CORES)) FLOW_VARIANT=eco2 \
+		ECO_START_ODB=$(ECO2_START)/6_final.odb ECO_START_SPEF=$(ECO2_START)/6_final.spef \
+		ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/agnel_wb/eco2.tcl RUN_LOG_NAME_STEM=6_eco2 \
+		run do-6_report do-gds
+
+$(FLOW_STAMPS)/agnel_wb.eco2.done: flow-agnel_wb-eco2
+
+signoff-top-eco2: flow-agnel_wb-eco2 top-tile-views band-liberty
+	signoff run signoff/agnel_wb_eco2.toml

@@ -148,6 +148,7 @@ level.
 | `make ir-maps` | the drop maps per rail under `runs/pictures` |
 | `make model` | the Murphi models (outside CI, about three minutes) |
 | `make flow-agnel_wb-eco signoff-top-eco` | the ECO stage on the routed top and its own sign-off |
+| `make flow-agnel_wb-eco2 signoff-top-eco2` | the second ECO round on the first round's routed top, and its own sign-off |
 | `make views views-pictures` | the hand-off views of both levels under `build/views`, and pictures from their GDS |
 | `make band-liberty` | the band macro's view without its placeholder power, for the sign-off |
 
