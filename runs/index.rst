@@ -29,6 +29,7 @@ at the last iteration seen.
  top-full-4               sign-off         -21.8     -196.8   -77.8 (FF) 0          0     36,422 own cells; drop 1.85/1.61%
  top-full-5               sign-off         -120.2    -2,527   -90.4 (FF) 0          0     44,195 own cells; drop 2.26/1.61%
  top-eco-1                sign-off (ECO)   -72.7     -2,852   -45.3 (FF) 0          0     43,578 own cells; drop 1.85/1.61%
+ top-eco-2                sign-off (ECO)   +5.0      0        -1.9 (FF)  n/a        6     44,659 own cells; drop 1.85/1.61%
 ========================= ================ ========= ======== ========== ========== ===== =================================
 
 Records
@@ -52,3 +53,4 @@ Records
 - `top-full-4 <top-full-4.rst>`_
 - `top-full-5 <top-full-5.rst>`_
 - `top-eco-1 <top-eco-1.rst>`_
+- `top-eco-2 <top-eco-2.rst>`_

@@ -20,21 +20,19 @@ edge and windows leave on the south edge in lane order.
 
 <img src="runs/pictures/agnel_wb_routed_gds.png" width="800" alt="routed agnel_wb">
 
-The routed top after its ECO stage (`top-eco-1`) from its hand-off GDS (M3
+The routed top after its first ECO stage (`top-eco-1`) from its hand-off GDS (M3
 to M7): the eight tiles along the south edge, the broadcast strip above them
 and the four band macro pairs under the north edge.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS in both modes
 at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)); in the fifth top run
 it was rebuilt from the committed files on an empty machine and its sign-off
-matched every recorded figure. The top's best database is the ECO stage on
-the fifth run's routed top ([top-eco-1](runs/top-eco-1.rst)). Its sign-off
-passes 27 checks, DRC and the static drop among them, and fails on setup
-(-72.7 ps at SS, `cfg_clk` to `clk` bits with long hold chains), hold
-(-45.3 ps at FF, 261 endpoints on the broadcast tree), port register skew at
-SS (48.1 against 47.06 ps), clock slew at TT (6 pins), and 21 slew and 4
-capacitance pins on buffers that the ECO placed. The ECO's repair ran on
-wire-load estimates for its new nets, and its full route moved the clock.
+matched every recorded figure. The top's best database is the second ECO
+round on the first round's routed top ([top-eco-2](runs/top-eco-2.rst)). Its
+sign-off passes 27 checks, setup, clocks, DRC and the static drop among them,
+and fails on hold at FF (-1.9 ps on 3 of 18,308 endpoints of the broadcast
+tree), slew at two clock gate CLK pins (0.347 ns against 0.32 ns at FF), three
+M2 Rect Only markers on one clock delay net, and the record of its figures.
 
 ## Targets and results
 
@@ -44,26 +42,26 @@ commit. The bench figures come from `+test=virus`.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, setup at SS, TT, FF, tile | 941.176 ps, met | SIGNOFF PASS, worst +42.2 ps (SS) | [tile-full-1](runs/tile-full-1.rst) |
-| core clock, setup at SS, TT, FF, top | 941.176 ps, met | -72.7 ps at SS on 102 endpoints (`cfg_clk` to `clk` bits and stream inputs) | [top-eco-1](runs/top-eco-1.rst) |
-| hold at SS, TT, FF | met | tile +5.6 ps (FF); top -45.3 ps at FF (261 endpoints), -30.6 ps at TT, -12.4 ps at SS | [tile-full-1](runs/tile-full-1.rst), [top-eco-1](runs/top-eco-1.rst) |
-| slew at SS | at most 0.32 ns | tile met; top 21 pins over, worst 0.736 ns, and 4 capacitance pins, on ECO buffers; clock slew 63.1 ps at TT on 6 pins against 60 ps | [top-eco-1](runs/top-eco-1.rst) |
-| port register skew | within 5% of the period | tile 10.0 ps; top 48.1 ps at SS (6 of 1,085 registers over), met at TT and FF | [top-eco-1](runs/top-eco-1.rst) |
+| core clock, setup at SS, TT, FF, top | 941.176 ps, met | top +5.0 ps at SS (-72.7 ps in top-eco-1) | [top-eco-2](runs/top-eco-2.rst) |
+| hold at SS, TT, FF | met | tile +5.6 ps (FF); top -1.9 ps at FF (3 endpoints), +22.3 ps at TT, +6.7 ps at SS | [tile-full-1](runs/tile-full-1.rst), [top-eco-2](runs/top-eco-2.rst) |
+| slew at SS | at most 0.32 ns | tile met; top 2 clock gate CLK pins over, worst 0.347 ns at FF; capacitance met; clock slew 47.6 ps at TT, met | [top-eco-2](runs/top-eco-2.rst) |
+| port register skew | within 5% of the period | tile 10.0 ps; top 39.3 ps at SS, 27.7 at TT, 33.6 at FF, met | [top-eco-2](runs/top-eco-2.rst) |
 | ingress throughput | at least 0.995 segments per cycle | 1.0000 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
 | windows per tile | at least 0.746 per cycle (lowest tile) | 0.7495 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
 | band read to slot write | at most 7 cycles | 6 cycles on every tile | `make latency` on `+test=virus`, [top-full-1](runs/top-full-1.rst) |
 | completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-full-1](runs/top-full-1.rst) |
 | static drop, tile at virus power | 0.4% per rail (0.5% at 1.25 times) | VDD 0.346%, VSS 0.349% | [tile-full-1](runs/tile-full-1.rst) |
-| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.85%, VSS 1.61% (2.26% VDD in top-full-5, 3.79% and 3.68% in top-full-1) | [top-eco-1](runs/top-eco-1.rst) |
-| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.749% (17.3 mV), VSS 2.283% (14.4 mV) | `make ir-sum`, [top-eco-1](runs/top-eco-1.rst) |
+| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.85%, VSS 1.61% (2.26% VDD in top-full-5, 3.79% and 3.68% in top-full-1) | [top-eco-2](runs/top-eco-2.rst) |
+| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.751% (17.3 mV), VSS 2.283% (14.4 mV) | `make ir-sum`, [top-eco-2](runs/top-eco-2.rst) |
 | tile utilization | 58% | 58.20% placed, 63.61% routed | [tile-full-1](runs/tile-full-1.rst) |
 | tile outline | 2:1, long edges north and south | 124.74 x 62.37 um, 2.0000 | [tile-full-1](runs/tile-full-1.rst) |
 | channels between tiles | at most 10 um, plain | 5.292 um, no cell | [top-full-1](runs/top-full-1.rst) |
-| SLVT share | at most 25% of cells at each level | tile 7.98%, top 9.03% (3,933 of 43,578) | [tile-full-1](runs/tile-full-1.rst), [top-eco-1](runs/top-eco-1.rst) |
+| SLVT share | at most 25% of cells at each level | tile 7.98%, top 8.80% (3,932 of 44,659) | [tile-full-1](runs/tile-full-1.rst), [top-eco-2](runs/top-eco-2.rst) |
 | tile cells | about 23,000 (limit 1.5 x 46,000) | 25,335 synthesized | [tile-full-1](runs/tile-full-1.rst) |
 | top's own cells | about 16,000 (limit 1.5 x 32,000) | 20,940 synthesized, 36,422 at global route | [top-full-4](runs/top-full-4.rst) |
 | whole block | about 200,000 placed cells | 260,190 at global route (36,422 and eight tiles of 27,971) | [top-full-4](runs/top-full-4.rst) |
 | row slots | 6 to 8 | 8, the only count that sustains the rate at every stripe height | [slots-study](runs/slots-study.rst) |
-| top routability | no overflow, routed clean | no overflow, no router violation after 40 passes; DRC passes (the M5 and M6 bends of earlier runs were via stacks of the channel straps without their enclosure patches, which the ECO adds) | [top-eco-1](runs/top-eco-1.rst) |
+| top routability | no overflow, routed clean | top-eco-1 routed clean after 40 passes; in top-eco-2 the router left 6 M2 Rect Only markers on two clock delay nets after 64 passes, of which the sign-off flags 3; DRC passes in both (the M5 and M6 bends of earlier runs were via stacks of the channel straps without their enclosure patches, which the ECO adds) | [top-eco-1](runs/top-eco-1.rst), [top-eco-2](runs/top-eco-2.rst) |
 | scan chains flush | every chain | tile 4 chains, top 37 chains (32 through the tiles) | `make scan-shift-tile scan-shift-top`, [top-full-1](runs/top-full-1.rst) |
 | control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck` |
 
@@ -96,9 +94,11 @@ timing across the hierarchy. Each own check fails on a bad input in
 `tests/cases` (`make checks-faults`, which CI runs, `make sims-faults`,
 `make levels-faults` and `make ir-map-faults`).
 
-Open, each in `signoff/pending` with its figure from `top-eco-1`: the
-top's setup, hold, port register skew at SS, clock slew at TT, slew and
-capacitance on the ECO's buffers, the record of its figures, and flat timing.
+Open, each in `signoff/pending` with its figure from `top-eco-2`: the
+top's hold at FF, slew at two clock gate pins, three M2 Rect Only markers
+and the record of its figures; flat timing, with its figure from `top-eco-1`
+(not run on `top-eco-2`). The rows of `top-eco-1` stay for its own sign-off
+configuration.
 
 Known to be open beyond those rows:
 
@@ -107,7 +107,17 @@ Known to be open beyond those rows:
   patches the supply via stacks and routes every net again. Its repair gave
   setup +0.1 ps and hold +10.4 ps at FF on wire-load estimates for the new
   nets, and the routed result misses both ([top-eco-1](runs/top-eco-1.rst)).
-  A second round on the ECO's own parasitics is the next step.
+- The second ECO round (`make flow-agnel_wb-eco2`, `signoff/agnel_wb_eco2.toml`)
+  repairs on the first round's extracted parasitics, turns the hold cells
+  that setup paths cannot carry into BUFx2 or takes them out, and routes only
+  the changed nets ([top-eco-2](runs/top-eco-2.rst)). Its first try put setup
+  at +1.9 ps before the route, but left five clock trunk nets open (the
+  sign-off's routing check finds them) and used cells of the do-not-use
+  list; both are fixed in the stage. In the second try the route of the
+  changed nets stopped at three M2 markers on one clock net after 64 passes,
+  so the stage routed every net again, which left six such markers on two
+  delay nets of the `gates1` tap. That result passes setup, the clocks and
+  the port register skew, and misses hold by 1.9 ps on 3 endpoints.
 - The `cfg_clk` root chain scales from SS to FF unlike the trunk, so its
   crossings into `clk` need long hold chains that cost setup (review row 61).
 - The channel straps still draw their via stacks without the enclosure
@@ -157,7 +167,8 @@ changed input redoes only its stage and those after it. Build output goes to
 `build/`, which may be a link to a cache folder. From an empty build folder
 the tile's flow takes about 45 minutes on eight threads and the top's about
 2 h 25 min, 1 h 23 min of it in detailed routing (`top-full-5`), and each
-level's sign-off about 10 and 30 minutes.
+level's sign-off about 10 and 30 minutes. The two ECO rounds take about 1 h 34 min (`top-eco-1`) and 4 h 4 min
+(`top-eco-2`, two routes of 64 passes each) on twelve threads.
 
 ## Repository
 
