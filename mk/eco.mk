@@ -48,3 +48,25 @@ $(FLOW_STAMPS)/agnel_wb.eco2.done: flow-agnel_wb-eco2
 
 signoff-top-eco2: flow-agnel_wb-eco2 top-tile-views band-liberty
 	signoff run signoff/agnel_wb_eco2.toml
+
+# The third round reads the second round's routed database and parasitics. It routes the changed nets
+# twice: once after the clock edits, and once after the hold buffers that its own extraction asks for.
+AGNEL_WB_ECO3_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco3.tcl config.mk flow.sdc func.sdc layer_rc.tcl)
+ECO3_SETUP_MARGIN := 10
+ECO3_HOLD_MARGIN := 5
+ECO3_START := $(FLOW_BUILD)/results/asap7/agnel_wb/eco2
+
+.PHONY: flow-agnel_wb-eco3 signoff-top-eco3
+
+flow-agnel_wb-eco3: flow-agnel_wb-eco2
+	@$(call flow_stage,agnel_wb,eco3,$(FLOW_STAMPS)/agnel_wb.eco2.done,$(AGNEL_WB_ECO3_INPUTS),$(agnel_wb_SETTINGS) $(ECO3_SETUP_MARGIN) $(ECO3_HOLD_MARGIN) $(ECO_CORES)) \
+		$(call flow_orfs,agnel_wb,$(ECO_CPUS),$(ECO_CORES)) FLOW_VARIANT=eco3 \
+		ECO_START_ODB=$(ECO3_START)/6_final.odb ECO_START_SPEF=$(ECO3_START)/6_final.spef \
+		ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/agnel_wb/eco3.tcl RUN_LOG_NAME_STEM=6_eco3 \
+		run do-6_report do-gds
+
+$(FLOW_STAMPS)/agnel_wb.eco3.done: flow-agnel_wb-eco3
+
+signoff-top-eco3: flow-agnel_wb-eco3 top-tile-views band-liberty
+	signoff run signoff/agnel_wb_eco3.toml
