@@ -175,8 +175,30 @@ proc route_changed {tag before extra} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # The router can stop with DRT-1231 on a pin of a net that was not changed, after ripping that net up
+  # next to a changed one. That net's wires go too and the route starts again.
   set drc $::env(REPORTS_DIR)/6_eco3_${tag}_drc.rpt
-  detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+  for {set try 1} {1} {incr try} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {!$failed} {
+      break
+    }
+    if {$try == 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output match name]} {
+      error $message
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$message on $name, which is not found"
+    }
+    set net [$iterm getNet]
+    utl::warn FLW 988 "$tag: $name has no access point, so [$net getName] is routed again too"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set file [open $drc]
   set count [regexp -all -line {^violation type} [read $file]]
   close $file
