@@ -49,8 +49,8 @@ $(FLOW_STAMPS)/agnel_wb.eco2.done: flow-agnel_wb-eco2
 signoff-top-eco2: flow-agnel_wb-eco2 top-tile-views band-liberty
 	signoff run signoff/agnel_wb_eco2.toml
 
-# The third round reads the second round's routed database and parasitics. It routes the changed nets
-# twice: once after the clock edits, and once after the hold buffers that its own extraction asks for.
+# The third round reads the second round's routed database and parasitics, adds hold buffers where they
+# ask for them, and routes only the changed nets.
 AGNEL_WB_ECO3_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco3.tcl config.mk flow.sdc func.sdc layer_rc.tcl)
 ECO3_SETUP_MARGIN := 10
 ECO3_HOLD_MARGIN := 5

@@ -13,7 +13,7 @@ gds = "$results/eco3/6_final.gds"
 start = "$results/eco2/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "a third repair of the routed top with no change of function: a buffer for the clock pins over the slew limit, the default rule on the trunk's delay chains, hold buffers on the round's own extracted parasitics, and only the changed nets routed again"
+reason = "a third repair of the routed top with no change of function: hold buffers at the endpoints within 5 ps on the second round's extracted parasitics, and only the changed nets routed again"
 
 [[goal]]
 # cells are only added
@@ -22,4 +22,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 100

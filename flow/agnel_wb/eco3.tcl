@@ -51,258 +51,24 @@ proc report_corners {stage} {
 }
 report_corners start
 
-# cells and connections, to find what each step changes
+# cells and net connections before the change
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
 }
-proc snapshot {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  set connections {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set connections [$net getName] [net_pins $net]
-    }
-  }
-  return [list $cells $connections]
-}
-proc unchanged {cells inst} {
-  set name [$inst getName]
-  return [expr {[dict exists $cells $name]
-    && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
-}
-
-# only new cells are legalised
-proc place_new {cells} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $cells $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-}
-
-# Only the nets that changed since the snapshot get a new global and detailed route, and every other
-# net keeps its guides and wires. The global router routes in its incremental session only the nets made
-# during it, so each changed net is made again with its pins, type and rule. The route stops after 24
-# passes: the second round's router spent 64 passes on three markers.
-proc remake {net} {
-  set block [$net getBlock]
-  set name [$net getName]
-  set type [$net getSigType]
-  set rule [$net getNonDefaultRule]
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  foreach bterm $bterms {
-    $bterm disconnect
-  }
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  if {$rule ne "NULL"} {
-    $net setNonDefaultRule $rule
-  }
-  foreach bterm $bterms {
-    $bterm connect $net
-  }
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-}
-proc route_changed {tag before extra} {
-  set block [ord::get_db_block]
-  lassign $before cells connections
-  set changed [dict create]
-  foreach name $extra {
-    dict set changed $name 1
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {SIGNAL CLOCK}
-        && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
-      dict set changed $name 1
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[unchanged $cells $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-  utl::info FLW 974 "$tag: [dict size $changed] nets changed"
-
-  global_route -start_incremental
-  foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      remake $net
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco3_${tag}_congestion.rpt
-  set unguided 0
-  foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && [llength [$net getGuides]] == 0} {
-      utl::warn FLW 979 "changed net $name has no route guides"
-      incr unguided
-    }
-  }
-  if {$unguided > 0} {
-    utl::error FLW 980 "$unguided changed nets have no route guides"
-  }
-
-  foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # The router can stop with DRT-1231 on a pin of a net that was not changed, after ripping that net up
-  # next to a changed one. That net's wires go too and the route starts again.
-  set drc $::env(REPORTS_DIR)/6_eco3_${tag}_drc.rpt
-  for {set try 1} {1} {incr try} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1} message]
-    set output [utl::redirectStringEnd]
-    puts -nonewline $output
-    if {!$failed} {
-      break
-    }
-    if {$try == 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output match name]} {
-      error $message
-    }
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "$message on $name, which is not found"
-    }
-    set net [$iterm getNet]
-    utl::warn FLW 988 "$tag: $name has no access point, so [$net getName] is routed again too"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set file [open $drc]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  if {$count > 0} {
-    utl::warn FLW 975 "$tag: the route of the changed nets left $count violations"
-  }
-}
-
-# extraction with the platform's rules, into every corner
-define_process_corner -ext_model_index 0 X
-proc extract {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_eco3_$tag.spef
-  write_spef $spef
-  read_parasitics $spef
-  report_corners $tag
-}
-
-remove_fillers
-set before [snapshot]
-
-# Delay chains without the trunk rule
-#
-# The trunk's delay cells stand in one column, one row apart, and the tree builder gave the nets between
-# them the trunk's triple-width rule. At their pins that rule's M2 left Rect Only markers, which 64 passes
-# of the second round's router did not clear. The nets are about a micron long, so the default rule
-# costs nothing.
-set unruled {}
+set connections {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    continue
-  }
-  set delay 0
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-    if {[$iterm isOutputSignal] && [string match clk_delay_* [[$iterm getInst] getName]]} {
-      set delay 1
-    }
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$delay && [llength [$net getBTerms]] == 0 && $width < 5000 && $height < 5000} {
-    $net setNonDefaultRule NULL
-    lappend unruled [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set connections [$net getName] [net_pins $net]
   }
 }
-utl::info FLW 982 "[llength $unruled] delay chain nets without the trunk rule"
 
-# Clock pins over the slew limit
-#
-# The tree builder hung 14 clock gates of the gates1 tap on one BUFx24 whose net spans 120 um of M4
-# and M5, and the two farthest gates see 0.35 ns. Pins over the libraries' 320 ps go to a BUFx4 half-way
-# between the driver and them. In a trial on placement parasitics that moved those gates' clock by 5 ps
-# at FF and the rest of the net's by up to 19 ps earlier, so hold is repaired after the route.
-set slew_limit 320.0
-set far [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $slew_limit} {
-      dict lappend far [$net getName] $iterm
-    }
-  }
-}
-dict for {name iterms} $far {
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] driver_x driver_y
-    }
-  }
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    set x [expr {$x + $load_x / double([llength $iterms])}]
-    set y [expr {$y + $load_y / double([llength $iterms])}]
-  }
-  set x [expr {($x + $driver_x) / 2000.0}]
-  set y [expr {($y + $driver_y) / 2000.0}]
-  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] \
-    -load_pins $pins -location [list $x $y] -buffer_name eco3_clock -net_name eco3_clock]]
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  utl::info FLW 983 [format "%s: %d pins over %.0f ps moved to %s at %.1f %.1f um" $name [llength $iterms] \
-    $slew_limit [$buffer getName] $x $y]
-}
-
-place_new [lindex $before 0]
-route_changed clock $before $unruled
-extract clock
-
-# Hold on the extracted parasitics of that route
+# Hold on the second round's extracted parasitics
 #
 # Each endpoint within the margin at any corner gets a chain of BUFx2 cells at its pin, as many as the
 # worst corner needs, if its setup slack keeps the margin. The count is not timed again after each
@@ -312,7 +78,6 @@ extract clock
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set buffer_delay {slow 20.0 typical 12.0 fast 9.0}
-set before [snapshot]
 set endpoints [dict create]
 foreach corner {slow typical fast} {
   foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 1000 \
@@ -362,9 +127,117 @@ foreach {name pin iterm count hold setup} $plan {
 }
 utl::info FLW 986 "$added hold buffers at [expr {[llength $plan] / 6}] of [dict size $endpoints] endpoints"
 
-if {$added > 0} {
-  place_new [lindex $before 0]
-  route_changed hold $before {}
+# only the new cells are legalised
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK}
+      && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
+    lappend changed $name
+  }
+}
+utl::info FLW 974 "[llength $changed] nets changed"
+
+# Only the changed nets get a new global and detailed route, and every other net keeps its guides and
+# wires. The global router routes in its incremental session only the nets made during it, so each
+# changed net is made again with its pins, type and rule.
+#
+# The round is kept this small because a first try that also routed the gates1 tap's upper gated net
+# and 28 delay-chain nets next to the trunk again ripped up the trunk nets beside them. Their wide rule
+# did not fit again, 98 markers and 24 shorts stayed after 24 passes, and setup at SS fell to -118.5 ps.
+proc remake {net} {
+  set block [$net getBlock]
+  set name [$net getName]
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+global_route -start_incremental
+foreach name $changed {
+  remake [$block findNet $name]
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco3_congestion.rpt
+set unguided 0
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    utl::warn FLW 979 "changed net $name has no route guides"
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 980 "$unguided changed nets have no route guides"
+}
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The router can stop with DRT-1231 on a pin of a net that was not changed, after ripping that net up
+# next to a changed one. That net's wires go too and the route starts again. The route stops after 24
+# passes, since the second round's router spent 64 on three markers, and the database is written as
+# routed.
+set drc $::env(REPORTS_DIR)/6_eco3_drc.rpt
+for {set try 1} {1} {incr try} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {!$failed} {
+    break
+  }
+  if {$try == 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output match name]} {
+    error $message
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "$message on $name, which is not found"
+  }
+  set net [$iterm getNet]
+  utl::warn FLW 988 "$name has no access point, so [$net getName] is routed again too"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set file [open $drc]
+set count [regexp -all -line {^violation type} [read $file]]
+close $file
+if {$count > 0} {
+  utl::warn FLW 975 "the route of the changed nets left $count violations"
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -374,4 +247,10 @@ check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 write_sdc $::env(RESULTS_DIR)/6_final.sdc
-extract eco3
+
+# slack on the routed result, extracted only now that the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco3.spef
+read_parasitics $::env(RESULTS_DIR)/6_eco3.spef
+report_corners eco3
