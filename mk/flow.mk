@@ -8,6 +8,9 @@ PYTHON ?= python3
 FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
 
+# the top's last ECO round, whose database the sign-off, the own checks and the views read
+TOP_ECO ?= eco2
+
 # The platform overwrites DONT_USE_CELLS in its own config, so it is given on the command line.
 # DFFHQx4 has no scan twin: without it synthesis maps every register to DFFHQN, which the scan swap replaces by SDFH.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*

@@ -1,4 +1,4 @@
-# The whole sign-off: both levels from the committed files to GDS, the top with its two ECO rounds, the
+# The whole sign-off: both levels from the committed files to GDS, the top with its ECO rounds, the
 # sign-off command on each, then the project's own checks. Every step runs, and the target fails at the
 # end if any of them failed.
 .PHONY: signoff signoff-tile signoff-top signoff-own
@@ -6,7 +6,7 @@
 signoff:
 	status=0
 	$(MAKE) --no-print-directory signoff-tile || status=1
-	$(MAKE) --no-print-directory signoff-top-eco2 || status=1
+	$(MAKE) --no-print-directory signoff-top-$(TOP_ECO) || status=1
 	$(MAKE) --no-print-directory signoff-own || status=1
 	exit $$status
 
