@@ -493,9 +493,10 @@ model section lists them. A row stays open until the run named shows it.
      - A larger top share (about 130 ps) if the flat timing shows a miss.
      - Flat timing of ``scan_in[4k]`` to ``scan_in[4k+3]`` in the functional
        mode.
-     - Open, confirmed: in run top-eco-1 flat timing misses setup by 85.4 ps
+     - Open, confirmed: in run top-eco-1 flat timing missed setup by 85.4 ps
        at SS at ``scan_in[14]`` into tile 3's scan input in the functional
-       mode.
+       mode, and in top-eco-2, with that input's delay cell made a BUFx2, by
+       12.6 ps at ``scan_in[12]`` (run top-eco-3, flat timing section).
    * - 38
      - The tile's row and control inputs had no minimum input delay, so at
        FF in the shift mode 15 ``row_data`` paths missed hold by 4.1 ps, and

@@ -30,6 +30,7 @@ at the last iteration seen.
  top-full-5               sign-off         -120.2    -2,527   -90.4 (FF) 0          0     44,195 own cells; drop 2.26/1.61%
  top-eco-1                sign-off (ECO)   -72.7     -2,852   -45.3 (FF) 0          0     43,578 own cells; drop 1.85/1.61%
  top-eco-2                sign-off (ECO)   +5.0      0        -1.9 (FF)  n/a        6     44,659 own cells; drop 1.85/1.61%
+ top-eco-3                detailed route   n/a       n/a      n/a        n/a        306   stopped; 98 and 306 markers, not kept
 ========================= ================ ========= ======== ========== ========== ===== =================================
 
 Records
@@ -54,3 +55,4 @@ Records
 - `top-full-5 <top-full-5.rst>`_
 - `top-eco-1 <top-eco-1.rst>`_
 - `top-eco-2 <top-eco-2.rst>`_
+- `top-eco-3 <top-eco-3.rst>`_

@@ -33,6 +33,9 @@ sign-off passes 27 checks, setup, clocks, DRC and the static drop among them,
 and fails on hold at FF (-1.9 ps on 3 of 18,308 endpoints of the broadcast
 tree), slew at two clock gate CLK pins (0.347 ns against 0.32 ns at FF), three
 M2 Rect Only markers on one clock delay net, and the record of its figures.
+A third ECO round ([top-eco-3](runs/top-eco-3.rst)) gave no database to sign
+off: in both of its tries the router left markers on the clock trunk next to
+the changed nets (98 and 306 after 24 passes).
 
 ## Targets and results
 
@@ -96,8 +99,8 @@ timing across the hierarchy. Each own check fails on a bad input in
 
 Open, each in `signoff/pending` with its figure from `top-eco-2`: the
 top's hold at FF, slew at two clock gate pins, three M2 Rect Only markers
-and the record of its figures; flat timing, with its figure from `top-eco-1`
-(not run on `top-eco-2`). The rows of `top-eco-1` stay for its own sign-off
+and the record of its figures; flat timing, which on `top-eco-2` misses setup
+at SS by 50.3 ps at the tiles' row inputs and hold at FF by 1.9 ps. The rows of `top-eco-1` stay for its own sign-off
 configuration.
 
 Known to be open beyond those rows:
@@ -118,6 +121,15 @@ Known to be open beyond those rows:
   so the stage routed every net again, which left six such markers on two
   delay nets of the `gates1` tap. That result passes setup, the clocks and
   the port register skew, and misses hold by 1.9 ps on 3 endpoints.
+- The third round (`make flow-agnel_wb-eco3`, `signoff/agnel_wb_eco3.toml`)
+  adds hold buffers on the second round's extracted parasitics and routes
+  only the changed nets. A first try that also put the far clock gates on a
+  buffer of their own (which cleared both slew pins) and took the trunk rule
+  off the delay chains made the router rip up the trunk nets beside them
+  (setup -118.5 ps at SS). The second try, six hold buffers on eleven nets,
+  still left 306 markers after 24 passes, most of them in the crowded centre
+  strip. The make variable `TOP_ECO` names the round that `make signoff`,
+  the own checks and the views read; it stays `eco2`.
 - The `cfg_clk` root chain scales from SS to FF unlike the trunk, so its
   crossings into `clk` need long hold chains that cost setup (review row 61).
 - The channel straps still draw their via stacks without the enclosure
@@ -159,6 +171,7 @@ level.
 | `make model` | the Murphi models (outside CI, about three minutes) |
 | `make flow-agnel_wb-eco signoff-top-eco` | the ECO stage on the routed top and its own sign-off |
 | `make flow-agnel_wb-eco2 signoff-top-eco2` | the second ECO round on the first round's routed top, and its own sign-off |
+| `make flow-agnel_wb-eco3 signoff-top-eco3` | the third ECO round on the second round's routed top (no usable result yet), and its own sign-off |
 | `make views views-pictures` | the hand-off views of both levels under `build/views`, and pictures from their GDS |
 | `make band-liberty` | the band macro's view without its placeholder power, for the sign-off |
 
