@@ -114,7 +114,10 @@ to come down to 3. The crowded centre strip around the ``gates1`` tap and
 the trunk's west end, where the L2 registers of pairs 0 and 1 stand, is
 where most markers stay. A cap of 24 passes is too short for that, and
 neither try gave a database to sign off. Why the first pass touches so many
-unchanged nets was not traced.
+unchanged nets was not traced. One check was made: in ``top-eco-2``'s database
+1,469 of 50,034 routed nets have wire points up to a few tens of nanometres
+beyond the box of their route guides (pin access past a guide's edge), and
+whether the first pass takes up those nets was not checked.
 
 What is left
 ------------

@@ -20,7 +20,7 @@ edge and windows leave on the south edge in lane order.
 
 <img src="runs/pictures/agnel_wb_routed_gds.png" width="800" alt="routed agnel_wb">
 
-The routed top after its first ECO stage (`top-eco-1`) from its hand-off GDS (M3
+The routed top after its second ECO round (`top-eco-2`) from its hand-off GDS (M3
 to M7): the eight tiles along the south edge, the broadcast strip above them
 and the four band macro pairs under the north edge.
 
