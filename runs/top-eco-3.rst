@@ -119,6 +119,18 @@ unchanged nets was not traced. One check was made: in ``top-eco-2``'s database
 beyond the box of their route guides (pin access past a guide's edge), and
 whether the first pass takes up those nets was not checked.
 
+A scratch run of the router's first pass on ``top-eco-2``'s database with
+nothing changed (fill taken out as the stage does, ten threads) answers the
+main question: the pass alone makes the markers. It reached 116 markers at
+80% of the pass (11 min) and then stopped on the same pin::
+
+        Completing 80% with 116 violations.
+    [ERROR DRT-1231] Pin u_stage1.g_pixel\[2\].u_data.q\[40\]$_DFF_P_/SE does not have access point
+
+So neither the markers nor the stop come from the round's changes. Any ECO
+that routes on this database pays for the router's disturbance of the
+unchanged nets, which ``top-eco-2`` needed 64 passes to undo.
+
 What is left
 ------------
 
@@ -127,8 +139,9 @@ using it (``TOP_ECO = eco2``). Its hold at FF, the two slew pins and the
 three Rect Only markers stay open in ``signoff/pending`` with their
 figures. The next round would:
 
-- let the route run its 64 passes, or first find which unchanged nets the
-  first pass takes up, in a scratch session on this database;
+- let the route run its 64 passes, or keep the unchanged nets out of the
+  router's reach (for example by marking their wires fixed), since its first
+  pass disturbs them with nothing changed;
 - route the gates1 tap's upper gated net and the two delay nets on their own
   only once the trunk beside them can be held fixed (for example by marking
   the trunk nets' wires fixed for the router), since the first try showed
