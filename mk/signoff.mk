@@ -14,7 +14,7 @@ signoff-tile: flow-wb_tile-final
 	signoff run signoff/wb_tile.toml
 
 # the routed top before its ECO stage
-signoff-top: flow-agnel_wb-final top-tile-views band-liberty
+signoff-top: flow-agnel_wb-final top-tile-limit-views band-liberty
 	signoff run signoff/agnel_wb.toml
 
 # the band macro's view for the sign-off, without the kit's placeholder power

@@ -30,6 +30,22 @@ endef
 $(eval $(call tile_views,top-tile-views,$(TILE_VIEWS),final,$(call flow_results,wb_tile)/6_final.odb,$(call flow_results,wb_tile)/6_final.spef))
 $(eval $(call tile_views,early-tile-views,$(CI_OUT)/wb_tile,cts,$(call flow_results,wb_tile)/4_cts.odb,placement))
 
+# Sign-off reads a copy of each view with the input slew limit that write_timing_model leaves out, so
+# that it reports the slew at the tile's inputs. The flow still reads the views without it.
+define tile_limit_views
+.PHONY: $(1)
+$(1): $(2)
+	mkdir -p $(3)/limits
+	for corner in slow typical fast; do \
+	  $(PYTHON) $(FLOW_ROOT)/scripts/view_limits.py --cells $$(LEVELS_LIB_DIR)/asap7sc7p5t_SEQ_LVT_$$$$(case $$$$corner in \
+	    slow) echo SS;; typical) echo TT;; fast) echo FF;; esac)_nldm_220123.lib \
+	    $(3)/wb_tile_$$$$corner.lib $(3)/limits/wb_tile_$$$$corner.lib || exit 1; \
+	done
+endef
+
+$(eval $(call tile_limit_views,top-tile-limit-views,top-tile-views,$(TILE_VIEWS)))
+$(eval $(call tile_limit_views,early-tile-limit-views,early-tile-views,$(CI_OUT)/wb_tile))
+
 # the routed tile's layout goes with its views
 top-tile-views: top-tile-gds
 .PHONY: top-tile-gds
@@ -50,12 +66,12 @@ top-sources: $(FLOW_STAMPS)/agnel_wb.place.done
 		--odb $(call flow_results,agnel_wb)/3_place.odb
 
 # the top's early run in CI reads its synthesized netlist, with the tile's views from its clock tree database
-early-top: early-tile-views band-liberty
+early-top: early-tile-limit-views band-liberty
 	$(MAKE) --no-print-directory flow-agnel_wb-synth TILE_VIEWS=$(abspath $(CI_OUT))/wb_tile TOP_TILE_VIEWS_TARGET=early-tile-views
 	signoff run signoff/agnel_wb.toml -D tile_views=$(CI_OUT)/wb_tile \
 		--early $(call flow_results,agnel_wb)/1_2_yosys.v --out $(CI_OUT)/top-early
 
-early-top-placed: flow-agnel_wb-place band-liberty
+early-top-placed: flow-agnel_wb-place top-tile-limit-views band-liberty
 	signoff run signoff/agnel_wb.toml --early $(call flow_results,agnel_wb)/3_place.odb --out $(CI_OUT)/top-early-placed
 $(eval $(call flow_picture,agnel_wb,u_ingress* u_band* u_stage1* g_half* g_pair* u_bookkeep* u_read_seq* u_cfg* u_mbist*,2400))
 

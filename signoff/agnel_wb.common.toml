@@ -28,7 +28,8 @@ lib = "build/band/fakeregfile_128x64.lib"
 name = "wb_tile"
 lef = "$tile_views/wb_tile.lef"
 gds = "$tile_views/final.gds"
-lib = { slow = "$tile_views/wb_tile_slow.lib", typical = "$tile_views/wb_tile_typical.lib", fast = "$tile_views/wb_tile_fast.lib" }
+# the views with the input slew limit of the cells behind the tile's ports (make top-tile-limit-views)
+lib = { slow = "$tile_views/limits/wb_tile_slow.lib", typical = "$tile_views/limits/wb_tile_typical.lib", fast = "$tile_views/limits/wb_tile_fast.lib" }
 
 # AXI4-Lite bits that no register field uses (interface, register fields)
 [[allow]]
