@@ -105,7 +105,9 @@ levels-faults:
 	$(call levels_fault,flat-unannotated,$(call flat_fault,flat-unannotated,$(FLAT_SDC_FUNC),$(FLAT_CASES)/rst_only.spef, \
 	  $(FLAT_LIBERTY_SLOW) $(BAND_LIBERTY)),^FAIL [0-9]+ unannotated drivers); \
 	$(call levels_fault,flat-slack,$(call flat_fault,flat-slack,$(FLAT_SDC_FUNC) $(FLAT_CASES)/tight_clock.sdc,$(FLAT_SPEF_SLOW), \
-	  $(FLAT_LIBERTY_SLOW) $(BAND_LIBERTY)),^FAIL slack setup -); \
+	  $(FLAT_LIBERTY_SLOW) $(BAND_LIBERTY)),^FAIL slack setup -[5-9][0-9]{2}\.); \
+	$(call levels_fault,flat-slew,$(call flat_fault,flat-slew,$(FLAT_SDC_FUNC) $(FLAT_CASES)/tight_slew.sdc,$(FLAT_SPEF_SLOW), \
+	  $(FLAT_LIBERTY_SLOW) $(BAND_LIBERTY)),^FAIL slew: [0-9]{5,} pins over); \
 	exit $$status
 
 .DEFAULT_GOAL := $(levels_default_goal)

@@ -250,6 +250,15 @@ foreach {side word} {max setup min hold} {
 }
 stage worst
 
+# slew and load at every pin against its cell's limit, since a block's timing view has none at its inputs
+foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+  if {$count > 0} {
+    report_check_types -max_$kind -violators -digits 1 > $reports/$kind.rpt
+    fail "$kind: $count pins over their limit, see $reports/$kind.rpt"
+  }
+}
+stage limits
+
 # paths between the clocks
 foreach {from to} [concat $crossings [lreverse $crossings]] {
   if {![llength [get_clocks -quiet $from]] || ![llength [get_clocks -quiet $to]]} {
