@@ -24,7 +24,7 @@ flow-agnel_wb-eco: flow-agnel_wb-final
 
 $(FLOW_STAMPS)/agnel_wb.eco.done: flow-agnel_wb-eco
 
-signoff-top-eco: flow-agnel_wb-eco top-tile-views band-liberty
+signoff-top-eco: flow-agnel_wb-eco top-tile-limit-views band-liberty
 	signoff run signoff/agnel_wb_eco.toml
 
 # The second round reads the first round's routed database and parasitics, and routes only the nets
@@ -46,7 +46,7 @@ flow-agnel_wb-eco2: flow-agnel_wb-eco
 
 $(FLOW_STAMPS)/agnel_wb.eco2.done: flow-agnel_wb-eco2
 
-signoff-top-eco2: flow-agnel_wb-eco2 top-tile-views band-liberty
+signoff-top-eco2: flow-agnel_wb-eco2 top-tile-limit-views band-liberty
 	signoff run signoff/agnel_wb_eco2.toml
 
 # The third round reads the second round's routed database and parasitics, adds hold buffers where they
@@ -68,5 +68,48 @@ flow-agnel_wb-eco3: flow-agnel_wb-eco2
 
 $(FLOW_STAMPS)/agnel_wb.eco3.done: flow-agnel_wb-eco3
 
-signoff-top-eco3: flow-agnel_wb-eco3 top-tile-views band-liberty
+signoff-top-eco3: flow-agnel_wb-eco3 top-tile-limit-views band-liberty
 	signoff run signoff/agnel_wb_eco3.toml
+
+# The fourth round reads the second round's routed database and parasitics. It swaps cells on hold
+# paths for their slower flavour and redraws stepped clock wires, so it adds no cell and runs no router.
+AGNEL_WB_ECO4_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco4.tcl eco_session.tcl config.mk flow.sdc func.sdc layer_rc.tcl)
+ECO4_SETUP_MARGIN := 20
+ECO4_HOLD_MARGIN := 3
+ECO4_START := $(FLOW_BUILD)/results/asap7/agnel_wb/eco2
+
+.PHONY: flow-agnel_wb-eco4 signoff-top-eco4
+
+flow-agnel_wb-eco4: flow-agnel_wb-eco2
+	@$(call flow_stage,agnel_wb,eco4,$(FLOW_STAMPS)/agnel_wb.eco2.done,$(AGNEL_WB_ECO4_INPUTS),$(agnel_wb_SETTINGS) $(ECO4_SETUP_MARGIN) $(ECO4_HOLD_MARGIN) $(ECO_CORES)) \
+		$(call flow_orfs,agnel_wb,$(ECO_CPUS),$(ECO_CORES)) FLOW_VARIANT=eco4 \
+		ECO_START_ODB=$(ECO4_START)/6_final.odb ECO_START_SPEF=$(ECO4_START)/6_final.spef \
+		ECO_SETUP_MARGIN=$(ECO4_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO4_HOLD_MARGIN) \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/agnel_wb/eco4.tcl RUN_LOG_NAME_STEM=6_eco4 \
+		run do-6_report do-gds
+
+$(FLOW_STAMPS)/agnel_wb.eco4.done: flow-agnel_wb-eco4
+
+signoff-top-eco4: flow-agnel_wb-eco4 top-tile-limit-views band-liberty
+	signoff run signoff/agnel_wb_eco4.toml
+
+# The fifth round reads the fourth round's database and parasitics with the tile's views that carry the
+# input slew limit. It buffers the nets into the tiles and the far clock gates, and routes the changed nets.
+AGNEL_WB_ECO5_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco5.tcl eco_session.tcl eco_route.tcl config.mk \
+	flow.sdc func.sdc layer_rc.tcl) $(addprefix $(TILE_VIEWS)/limits/wb_tile_,slow.lib typical.lib fast.lib)
+ECO5_START := $(FLOW_BUILD)/results/asap7/agnel_wb/eco4
+
+.PHONY: flow-agnel_wb-eco5 signoff-top-eco5
+
+flow-agnel_wb-eco5: flow-agnel_wb-eco4 top-tile-limit-views
+	@$(call flow_stage,agnel_wb,eco5,$(FLOW_STAMPS)/agnel_wb.eco4.done,$(AGNEL_WB_ECO5_INPUTS),$(agnel_wb_SETTINGS) $(ECO_CORES)) \
+		$(call flow_orfs,agnel_wb,$(ECO_CPUS),$(ECO_CORES)) FLOW_VARIANT=eco5 \
+		ECO_START_ODB=$(ECO5_START)/6_final.odb ECO_START_SPEF=$(ECO5_START)/6_final.spef \
+		TILE_LIMIT_VIEWS=$(TILE_VIEWS)/limits \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/agnel_wb/eco5.tcl RUN_LOG_NAME_STEM=6_eco5 \
+		run do-6_report do-gds
+
+$(FLOW_STAMPS)/agnel_wb.eco5.done: flow-agnel_wb-eco5
+
+signoff-top-eco5: flow-agnel_wb-eco5 top-tile-limit-views band-liberty
+	signoff run signoff/agnel_wb_eco5.toml

@@ -9,7 +9,7 @@ FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
 
 # the top's last ECO round, whose database the sign-off, the own checks and the views read
-TOP_ECO ?= eco2
+TOP_ECO ?= eco4
 
 # The platform overwrites DONT_USE_CELLS in its own config, so it is given on the command line.
 # DFFHQx4 has no scan twin: without it synthesis maps every register to DFFHQN, which the scan swap replaces by SDFH.
