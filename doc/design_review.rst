@@ -20,7 +20,8 @@ review of the grid that keeps the wide M7 straps over the tiles and macros
 only. Rows 54 to 59 are the faults of a review of the straps around the macro
 pairs and the second tap balance on global-route parasitics, and rows 60 to 63
 those of a review of the centre tap on an inner pair's trunk net and the tap
-balance at two corners. Every fix is part of the Agnel-WB specification or
+balance at two corners. Row 64 is a fault that flat timing found in the
+tile's timing views. Every fix is part of the Agnel-WB specification or
 interface.
 
 A row is covered when the run named checks the case and passes on the present
@@ -790,3 +791,22 @@ model section lists them. A row stays open until the run named shows it.
      - Open. The centre tap was the latest on placement estimates and every
        tap took cells after it, and the route moved all taps more than the
        estimate's error on this run.
+   * - 64
+     - The top's nets into the tiles' row inputs reach the pins at up to
+       0.742 ns of slew (``g_tile[0].u_tile/row_data[2]`` in ``top-eco-4``,
+       1,806 of 4,336 tile inputs over 0.32 ns), and the BUFx2 behind
+       ``g_tile[2].u_tile/row_data[401]`` then takes 117 ps where the
+       tile's view assumes 21 ps, so flat timing misses setup by 50.3 ps
+       where the top's sign-off passes. ``write_timing_model`` gives the
+       view's inputs no ``max_transition`` and scalar setup and hold
+       values at an ideal input slew, without the 5% derates, so neither
+       the top's repair nor its sign-off saw the slew.
+     - serious
+     - The sign-off reads copies of the views with the cells' 0.32 ns limit
+       on every input (``make top-tile-limit-views``), and flat timing
+       checks slew and load at every pin. The fifth ECO round buffers the
+       nets; the next full run of the top should read the limit views from
+       its start.
+     - The top's sign-off (electrical, slew) and flat timing on the fifth
+       ECO round.
+     - Open. The sign-off of ``top-eco-4`` reports the 1,808 pins.

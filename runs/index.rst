@@ -31,6 +31,7 @@ at the last iteration seen.
  top-eco-1                sign-off (ECO)   -72.7     -2,852   -45.3 (FF) 0          0     43,578 own cells; drop 1.85/1.61%
  top-eco-2                sign-off (ECO)   +5.0      0        -1.9 (FF)  n/a        6     44,659 own cells; drop 1.85/1.61%
  top-eco-3                detailed route   n/a       n/a      n/a        n/a        306   stopped; 98 and 306 markers, not kept
+ top-eco-4                sign-off (ECO)   +3.1      0        +4.1 (FF)  n/a        0     44,659 own cells; 1,808 slew pins
 ========================= ================ ========= ======== ========== ========== ===== =================================
 
 Records
@@ -56,3 +57,4 @@ Records
 - `top-eco-1 <top-eco-1.rst>`_
 - `top-eco-2 <top-eco-2.rst>`_
 - `top-eco-3 <top-eco-3.rst>`_
+- `top-eco-4 <top-eco-4.rst>`_

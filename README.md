@@ -27,15 +27,16 @@ and the four band macro pairs under the north edge.
 **The design is not signed off.** The tile gives SIGNOFF PASS in both modes
 at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)); in the fifth top run
 it was rebuilt from the committed files on an empty machine and its sign-off
-matched every recorded figure. The top's best database is the second ECO
-round on the first round's routed top ([top-eco-2](runs/top-eco-2.rst)). Its
-sign-off passes 27 checks, setup, clocks, DRC and the static drop among them,
-and fails on hold at FF (-1.9 ps on 3 of 18,308 endpoints of the broadcast
-tree), slew at two clock gate CLK pins (0.347 ns against 0.32 ns at FF), three
-M2 Rect Only markers on one clock delay net, and the record of its figures.
-A third ECO round ([top-eco-3](runs/top-eco-3.rst)) gave no database to sign
-off: in both of its tries the router left markers on the clock trunk next to
-the changed nets (98 and 306 after 24 passes).
+matched every recorded figure. The top's best database is the fourth ECO
+round ([top-eco-4](runs/top-eco-4.rst)), which swapped three cells for their
+slower flavour and redrew eight stepped clock wires on the second round's
+routed top, with no cell added and no router run. Its sign-off passes 29
+checks, setup and hold at every corner, the clocks, routing, DRC, LVS and the
+static drop among them. It fails on slew: since the sign-off reads the tile's
+timing views with the input slew limit that `write_timing_model` leaves out,
+it reports 1,806 tile input pins over 0.32 ns (worst 0.742 ns), which the
+top's flow never buffered, and the two clock gate CLK pins of `top-eco-2`.
+Flat timing misses setup by 50.3 ps at SS on the same slow tile inputs.
 
 ## Targets and results
 
@@ -45,26 +46,26 @@ commit. The bench figures come from `+test=virus`.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, setup at SS, TT, FF, tile | 941.176 ps, met | SIGNOFF PASS, worst +42.2 ps (SS) | [tile-full-1](runs/tile-full-1.rst) |
-| core clock, setup at SS, TT, FF, top | 941.176 ps, met | top +5.0 ps at SS (-72.7 ps in top-eco-1) | [top-eco-2](runs/top-eco-2.rst) |
-| hold at SS, TT, FF | met | tile +5.6 ps (FF); top -1.9 ps at FF (3 endpoints), +22.3 ps at TT, +6.7 ps at SS | [tile-full-1](runs/tile-full-1.rst), [top-eco-2](runs/top-eco-2.rst) |
-| slew at SS | at most 0.32 ns | tile met; top 2 clock gate CLK pins over, worst 0.347 ns at FF; capacitance met; clock slew 47.6 ps at TT, met | [top-eco-2](runs/top-eco-2.rst) |
-| port register skew | within 5% of the period | tile 10.0 ps; top 39.3 ps at SS, 27.7 at TT, 33.6 at FF, met | [top-eco-2](runs/top-eco-2.rst) |
+| core clock, setup at SS, TT, FF, top | 941.176 ps, met | top +3.1 ps at SS (+5.0 ps in top-eco-2, -72.7 ps in top-eco-1) | [top-eco-4](runs/top-eco-4.rst) |
+| hold at SS, TT, FF | met | tile +5.6 ps (FF); top +4.1 ps at FF, +22.3 ps at TT, +6.7 ps at SS (-1.9 ps at FF in top-eco-2) | [tile-full-1](runs/tile-full-1.rst), [top-eco-4](runs/top-eco-4.rst) |
+| slew at SS | at most 0.32 ns | tile met; top 1,808 pins over at SS, 1,806 of them tile inputs (worst 0.742 ns) and 2 clock gate CLK pins (0.337 ns); capacitance met; clock slew 47.6 ps at TT, met | [top-eco-4](runs/top-eco-4.rst) |
+| port register skew | within 5% of the period | tile 10.0 ps; top 39.3 ps at SS, 27.7 at TT, 33.6 at FF, met | [top-eco-4](runs/top-eco-4.rst) |
 | ingress throughput | at least 0.995 segments per cycle | 1.0000 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
 | windows per tile | at least 0.746 per cycle (lowest tile) | 0.7495 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
 | band read to slot write | at most 7 cycles | 6 cycles on every tile | `make latency` on `+test=virus`, [top-full-1](runs/top-full-1.rst) |
 | completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-full-1](runs/top-full-1.rst) |
 | static drop, tile at virus power | 0.4% per rail (0.5% at 1.25 times) | VDD 0.346%, VSS 0.349% | [tile-full-1](runs/tile-full-1.rst) |
-| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.85%, VSS 1.61% (2.26% VDD in top-full-5, 3.79% and 3.68% in top-full-1) | [top-eco-2](runs/top-eco-2.rst) |
+| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.85%, VSS 1.61% (2.26% VDD in top-full-5, 3.79% and 3.68% in top-full-1) | [top-eco-4](runs/top-eco-4.rst) |
 | static drop summed at 1.25 times virus power | 3% per rail | VDD 2.751% (17.3 mV), VSS 2.283% (14.4 mV) | `make ir-sum`, [top-eco-2](runs/top-eco-2.rst) |
 | tile utilization | 58% | 58.20% placed, 63.61% routed | [tile-full-1](runs/tile-full-1.rst) |
 | tile outline | 2:1, long edges north and south | 124.74 x 62.37 um, 2.0000 | [tile-full-1](runs/tile-full-1.rst) |
 | channels between tiles | at most 10 um, plain | 5.292 um, no cell | [top-full-1](runs/top-full-1.rst) |
-| SLVT share | at most 25% of cells at each level | tile 7.98%, top 8.80% (3,932 of 44,659) | [tile-full-1](runs/tile-full-1.rst), [top-eco-2](runs/top-eco-2.rst) |
+| SLVT share | at most 25% of cells at each level | tile 7.98%, top 8.80% (3,932 of 44,659) | [tile-full-1](runs/tile-full-1.rst), [top-eco-2](runs/top-eco-2.rst) (top-eco-4 swapped three LVT cells for RVT) |
 | tile cells | about 23,000 (limit 1.5 x 46,000) | 25,335 synthesized | [tile-full-1](runs/tile-full-1.rst) |
 | top's own cells | about 16,000 (limit 1.5 x 32,000) | 20,940 synthesized, 36,422 at global route | [top-full-4](runs/top-full-4.rst) |
 | whole block | about 200,000 placed cells | 260,190 at global route (36,422 and eight tiles of 27,971) | [top-full-4](runs/top-full-4.rst) |
 | row slots | 6 to 8 | 8, the only count that sustains the rate at every stripe height | [slots-study](runs/slots-study.rst) |
-| top routability | no overflow, routed clean | top-eco-1 routed clean after 40 passes; in top-eco-2 the router left 6 M2 Rect Only markers on two clock delay nets after 64 passes, of which the sign-off flags 3; DRC passes in both (the M5 and M6 bends of earlier runs were via stacks of the channel straps without their enclosure patches, which the ECO adds) | [top-eco-1](runs/top-eco-1.rst), [top-eco-2](runs/top-eco-2.rst) |
+| top routability | no overflow, routed clean | routed clean in top-eco-4, whose stage drew the stepped clock wires of top-eco-2 (3 M2 Rect Only markers) at the default width; top-eco-1 routed clean after 40 passes; DRC passes in all three (the M5 and M6 bends of earlier runs were via stacks of the channel straps without their enclosure patches, which the ECO adds) | [top-eco-1](runs/top-eco-1.rst), [top-eco-2](runs/top-eco-2.rst) |
 | scan chains flush | every chain | tile 4 chains, top 37 chains (32 through the tiles) | `make scan-shift-tile scan-shift-top`, [top-full-1](runs/top-full-1.rst) |
 | control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck` |
 
@@ -86,7 +87,7 @@ flip-flops on a 2:1 outline, and the top is 1043.604 x 139.860 um
 Closed: the specification (`doc/spec.rst`), the port and register behaviour
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
 power workload (`doc/workload.rst`), the memory BIST (`doc/bist.rst`), the static drop record (`doc/static_ir.rst`), the
-review table (`doc/design_review.rst`, 63 rows), the reference model and the slot study,
+review table (`doc/design_review.rst`, 64 rows), the reference model and the slot study,
 the Murphi models of the band row protocol, the RTL of every unit, the
 self-checking testbench (coverage and mutants passing in the sign-off
 run), both levels from the committed files to GDS, the tile
@@ -97,11 +98,11 @@ timing across the hierarchy. Each own check fails on a bad input in
 `tests/cases` (`make checks-faults`, which CI runs, `make sims-faults`,
 `make levels-faults` and `make ir-map-faults`).
 
-Open, each in `signoff/pending` with its figure from `top-eco-2`: the
-top's hold at FF, slew at two clock gate pins, three M2 Rect Only markers
-and the record of its figures; flat timing, which on `top-eco-2` misses setup
-at SS by 50.3 ps at the tiles' row inputs and hold at FF by 1.9 ps. The rows of `top-eco-1` stay for its own sign-off
-configuration.
+Open, each in `signoff/pending` with its figure from `top-eco-4`: the top's
+slew at 1,808 pins and the record of its figures; flat timing, which on
+`top-eco-4` misses setup at SS by 50.3 ps at the tiles' row inputs and
+reports 1,810 pins over their slew limit. The rows of `top-eco-1` and
+`top-eco-2` stay for their own sign-off configurations.
 
 Known to be open beyond those rows:
 
@@ -128,8 +129,17 @@ Known to be open beyond those rows:
   off the delay chains made the router rip up the trunk nets beside them
   (setup -118.5 ps at SS). The second try, six hold buffers on eleven nets,
   still left 306 markers after 24 passes, most of them in the crowded centre
-  strip. The make variable `TOP_ECO` names the round that `make signoff`,
-  the own checks and the views read; it stays `eco2`.
+  strip.
+- The fourth round (`make flow-agnel_wb-eco4`, `signoff/agnel_wb_eco4.toml`)
+  repairs hold by swapping cells for their slower flavour, which shares
+  their layout, and draws stepped wide clock wires at the default width, so
+  it needs no router ([top-eco-4](runs/top-eco-4.rst)). The make variable
+  `TOP_ECO` names the round that `make signoff`, the own checks and the views
+  read; it is `eco4`.
+- The tile's timing views carry no input slew limit and scalar constraints
+  taken at an ideal input slew, without the derates (review row 64). The
+  sign-off reads copies with the limit (`make top-tile-limit-views`); the
+  flow and the hand-off views (`make views`) do not have it yet.
 - The `cfg_clk` root chain scales from SS to FF unlike the trunk, so its
   crossings into `clk` need long hold chains that cost setup (review row 61).
 - The channel straps still draw their via stacks without the enclosure
@@ -171,7 +181,9 @@ level.
 | `make model` | the Murphi models (outside CI, about three minutes) |
 | `make flow-agnel_wb-eco signoff-top-eco` | the ECO stage on the routed top and its own sign-off |
 | `make flow-agnel_wb-eco2 signoff-top-eco2` | the second ECO round on the first round's routed top, and its own sign-off |
-| `make flow-agnel_wb-eco3 signoff-top-eco3` | the third ECO round on the second round's routed top (no usable result yet), and its own sign-off |
+| `make flow-agnel_wb-eco3 signoff-top-eco3` | the third ECO round on the second round's routed top (no usable result), and its own sign-off |
+| `make flow-agnel_wb-eco4 signoff-top-eco4` | the fourth ECO round (flavour swaps and redrawn clock wires, no router) on the second round's routed top, and its own sign-off |
+| `make flow-agnel_wb-eco5 signoff-top-eco5` | the fifth ECO round (buffers into the tiles and on the far clock gates, changed nets routed) on the fourth round's top, and its own sign-off |
 | `make views views-pictures` | the hand-off views of both levels under `build/views`, and pictures from their GDS |
 | `make band-liberty` | the band macro's view without its placeholder power, for the sign-off |
 
