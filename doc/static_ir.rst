@@ -150,7 +150,7 @@ Figures of the sign-off's IR check at the virus power, and of ``make ir-sum``
 at 1.25 times, which adds the tile's drop at each tile's hot spot to the
 top's drop there.
 
-.. list-table:: Static drop, runs top-eco-1 and tile-full-1
+.. list-table:: Static drop, runs top-eco-4 and tile-full-1
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -171,14 +171,16 @@ top's drop there.
      - 0.4%
      - The register tree's leaf buffers near y = 11 um
    * - Both, at 1.25 times
-     - 2.749% (17.3 mV)
+     - 2.751% (17.3 mV)
      - 2.283% (14.4 mV)
      - 3%
      - The tiles' own hot spots (``g_tile[4].u_tile/clkload2`` on VDD,
        ``g_tile[2].u_tile/clkbuf_3_1__f_clk_regs`` on VSS)
 
 Both levels meet their shares on both rails and the summed drop passes
-(run top-eco-1, the ECO stage on the fifth run's routed database). The block
+(run top-eco-4, the fourth ECO round, whose sign-off gives the top's figures
+of top-eco-1 and top-eco-2 to the digits above; the summed VDD drop was
+2.749% in top-eco-1). The block
 is not signed off as a whole, for the timing items in its run record, and
 the figures hold for this layout only.
 
@@ -254,6 +256,11 @@ Hot spots and fixes
      - As above; the stream inputs' hold buffers taken off and repaired again
      - 1.85 / 1.61%
      - Tile 4's pins (VDD) and the window port buffer row (VSS)
+   * - top-eco-2 and top-eco-4, sign-off
+     - As above; hold and slew repaired on the routed top, no grid change
+     - 1.85 / 1.61%
+     - The same places, tile 4's pins (586.82, 35.46 um) on VDD and
+       ``output4826`` (838.05, 1.62 um) on VSS
 
 .. list-table:: Hot spots and fixes, tile
    :header-rows: 1
@@ -289,8 +296,10 @@ Maps
 
 The maps give the worst drop in each 1 um bin (``make ir-maps``, or
 ``scripts/ir_map.py`` on a sign-off run's voltages). The top's maps of the
-final grid, run top-eco-1, are ``runs/pictures/agnel_wb_ir_VDD_eco1.png`` and
-``agnel_wb_ir_VSS_eco1.png``, those of run top-full-5 ``agnel_wb_ir_VDD_5.png``
+final grid, run top-eco-2 (whose drop and worst places are those of
+top-eco-4), are ``runs/pictures/agnel_wb_ir_VDD_eco2.png`` and
+``agnel_wb_ir_VSS_eco2.png``, those of run top-eco-1
+``agnel_wb_ir_VDD_eco1.png`` and ``agnel_wb_ir_VSS_eco1.png``, those of run top-full-5 ``agnel_wb_ir_VDD_5.png``
 and ``agnel_wb_ir_VSS_5.png``, those of run top-full-4 ``agnel_wb_ir_VDD_4.png``
 and ``agnel_wb_ir_VSS_4.png``, those of run top-full-3
 ``agnel_wb_ir_VDD_3.png`` and ``agnel_wb_ir_VSS_3.png``, those of run top-full-1 ``agnel_wb_ir_VDD.png``

@@ -29,6 +29,11 @@ views_cell_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIEWS_PLATFORM)/lib/NL
 	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
 views_libs = $(call views_cell_libs,$(call views_tag,$(1)))
 
+# The input slew limit of the cells behind the ports, which write_timing_model leaves out, put into the
+# view $(1) of corner $(2) in place
+views_limits = $(PYTHON) $(FLOW_ROOT)/scripts/view_limits.py \
+	--cells $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_$(call views_tag,$(2))_nldm_220123.lib $(1) $(1)
+
 # design $(1), corner $(2), database $(3), macro Liberty $(4), further environment $(5)
 views_session = env VIEW_DESIGN=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS_BUILD)/$(1) VIEW_DATABASE=$(3) \
 	VIEW_RCX_RULES=$(VIEWS_RCX_RULES) VIEW_LIBERTY='$(call views_libs,$(2)) $(4)' $(5) \
@@ -71,6 +76,7 @@ views-wb_tile-$(1): $(TILE_FINAL_TARGET) | $(VIEWS_BUILD)/wb_tile
 		env TILE_DATABASE=$$(TILE_FINAL_ODB) TILE_PARASITICS=$(VIEWS_BUILD)/wb_tile/wb_tile_$(1).spef TILE_SDC=$(TILE_VIEW_SDC) \
 		VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_BUILD)/wb_tile \
 		taskset -c $(VIEWS_CPUS) openroad -exit -no_init -threads $(VIEWS_THREADS) $(TILE_VIEW_SCRIPT)
+	$(call views_limits,$(VIEWS_BUILD)/wb_tile/wb_tile_$(1).lib,$(1))
 endef
 views_tile_inputs = $(TILE_FINAL_ODB) $(VIEWS_SCRIPT) $(VIEWS_RCX_RULES)
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_tile_corner,$(corner))))
@@ -85,6 +91,7 @@ define views_top_corner
 views-agnel_wb-$(1): $(TOP_FINAL_TARGET) views-wb_tile-$(1) $(2) | $(VIEWS_BUILD)/agnel_wb
 	@$$(call flow_stage,agnel_wb,views-$(1),$$(TOP_FINAL_STAMP),$$(views_top_$(1)_inputs),$(VIEWS_BUILD) $$(call views_libs,$(1))) \
 		$$(call views_session,agnel_wb,$(1),$$(TOP_FINAL_ODB),$$(views_top_$(1)_macros),$$(views_top_$(1)_environment))
+	$(call views_limits,$(VIEWS_BUILD)/agnel_wb/agnel_wb_$(1).lib,$(1))
 views_top_$(1)_environment = VIEW_SDC=$(TOP_VIEW_SDC) $(if $(filter slow,$(1)),VIEW_ABSTRACT=1)
 views_top_$(1)_macros = $(TOP_BAND_LIB) $(VIEWS_BUILD)/wb_tile/wb_tile_$(1).lib
 views_top_$(1)_inputs = $$(TOP_FINAL_ODB) $(VIEWS_SCRIPT) $(VIEWS_RCX_RULES) $(TOP_VIEW_SDC) $$(views_top_$(1)_macros)

@@ -34,12 +34,20 @@ def main():
     if cell_unit != view_unit:
         sys.exit("view_limits: time units differ (%s in %s, %s in %s)" % (cell_unit, args.cells, view_unit,
                                                                          args.view))
-    if re.search(r"\bmax_transition\s*:", view):
-        sys.exit("view_limits: %s already has a max_transition" % args.view)
-
     # write_timing_model leaves the inputs without max_transition, so a top that reads the view would
     # neither repair nor report their slew. The cells behind the ports hold the library's default.
     pattern = re.compile(r"^(\s*)direction\s*:\s*input\s*;\s*$", re.MULTILINE)
+    limits = len(re.findall(r"\bmax_transition\s*:", view))
+    if limits:
+        # a view that this script wrote already, given again in place
+        carried = len(re.findall(r"^\s*direction\s*:\s*input\s*;\s*\n\s*max_transition\s*:\s*%g\s*;" % limit,
+                                 view, re.MULTILINE))
+        inputs = len(pattern.findall(view))
+        if args.view != args.output or carried != limits or carried != inputs:
+            sys.exit("view_limits: %s already has %d max_transition values, %d of them %g on its %d inputs"
+                     % (args.view, limits, carried, limit, inputs))
+        print("view_limits: %s: max_transition %g already on %d input pins" % (args.output, limit, inputs))
+        return
     text, count = pattern.subn(lambda match: "%s\n%smax_transition : %g;" % (match.group(0), match.group(1),
                                                                                limit), view)
     if count == 0:

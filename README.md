@@ -56,7 +56,7 @@ commit. The bench figures come from `+test=virus`.
 | completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-full-1](runs/top-full-1.rst) |
 | static drop, tile at virus power | 0.4% per rail (0.5% at 1.25 times) | VDD 0.346%, VSS 0.349% | [tile-full-1](runs/tile-full-1.rst) |
 | static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.85%, VSS 1.61% (2.26% VDD in top-full-5, 3.79% and 3.68% in top-full-1) | [top-eco-4](runs/top-eco-4.rst) |
-| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.751% (17.3 mV), VSS 2.283% (14.4 mV) | `make ir-sum`, [top-eco-2](runs/top-eco-2.rst) |
+| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.751% (17.3 mV), VSS 2.283% (14.4 mV) | `make ir-sum`, [top-eco-4](runs/top-eco-4.rst) |
 | tile utilization | 58% | 58.20% placed, 63.61% routed | [tile-full-1](runs/tile-full-1.rst) |
 | tile outline | 2:1, long edges north and south | 124.74 x 62.37 um, 2.0000 | [tile-full-1](runs/tile-full-1.rst) |
 | channels between tiles | at most 10 um, plain | 5.292 um, no cell | [top-full-1](runs/top-full-1.rst) |
