@@ -51,7 +51,8 @@ signoff-top-eco2: flow-agnel_wb-eco2 top-tile-limit-views band-liberty
 
 # The third round reads the second round's routed database and parasitics, adds hold buffers where they
 # ask for them, and routes only the changed nets.
-AGNEL_WB_ECO3_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco3.tcl config.mk flow.sdc func.sdc layer_rc.tcl)
+AGNEL_WB_ECO3_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco3.tcl eco_session.tcl eco_route.tcl config.mk flow.sdc \
+	func.sdc layer_rc.tcl)
 ECO3_SETUP_MARGIN := 10
 ECO3_HOLD_MARGIN := 5
 ECO3_START := $(FLOW_BUILD)/results/asap7/agnel_wb/eco2
