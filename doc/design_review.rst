@@ -793,7 +793,7 @@ model section lists them. A row stays open until the run named shows it.
        estimate's error on this run.
    * - 64
      - The top's nets into the tiles' row inputs reach the pins at up to
-       0.742 ns of slew (``g_tile[0].u_tile/row_data[2]`` in ``top-eco-4``,
+       0.741 ns of slew (``g_tile[0].u_tile/row_data[2]`` in ``top-eco-4``,
        1,806 of 4,336 tile inputs over 0.32 ns), and the BUFx2 behind
        ``g_tile[2].u_tile/row_data[401]`` then takes 117 ps where the
        tile's view assumes 21 ps, so flat timing misses setup by 50.3 ps

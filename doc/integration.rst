@@ -12,9 +12,13 @@ specified in the Agnel-WB interface, and the derivations are in the Agnel-WB
 specification.
 
 **The block is not signed off.** The tile passes its sign-off (run
-tile-full-1). The top's first whole run (top-full-1) fails on hold, slew,
-port register skew, static drop and routing and DRC items, which are listed
-under Known limits. Every figure below names the run that made it.
+tile-full-1). The top's best database is its fourth ECO round (top-eco-4).
+Its sign-off passes setup and hold at every corner, the clocks, routing, DRC,
+LVS and the static drop. It fails on slew at 1,808 pins, 1,806 of them tile
+inputs, and on its record, which holds no figures while a check fails. Flat
+timing across both levels misses setup by 50.3 ps at SS at the same tile
+inputs. These items are listed under Known limits. Every figure below names
+the run that made it.
 
 
 Placement
@@ -168,7 +172,7 @@ about one insertion delay after the block's clock pin. The insertion delay
 below runs from the clock pin to the mean clock arrival at the registers, and
 the timing views carry it in their arcs.
 
-.. list-table:: Clock insertion delay (run top-full-1)
+.. list-table:: Clock insertion delay (run top-eco-4)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -177,18 +181,20 @@ the timing views carry it in their arcs.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 600.8
-     - 463.8
-     - 386.8
+     - 772.5
+     - 620.0
+     - 528.8
    * - ``cfg_clk``
-     - 598.0
-     - 443.1
-     - 350.6
+     - 577.2
+     - 427.9
+     - 338.9
 
-The top's own registers have 179.2 ps of skew. At SS the tiles' registers
-sit at 580.6 to 642.8 ps in flat timing, and the 1,081 registers on the
-stream ports lie up to 89.3 ps from the mean, against the specification's
-47.1 ps (run top-full-1).
+The top's own registers have 158.7 ps of skew. At SS the tiles' registers
+sit at 752.7 to 797.3 ps in flat timing. The top's 1,085 port registers on
+``clk`` lie within 39.3 ps of the mean at SS (27.7 ps at TT, 33.6 ps at FF),
+against the specification's 47.1 ps, and its 89 port registers on
+``cfg_clk`` within 3.1 ps of theirs. The clock slew at the registers is at
+most 47.6 ps (TT) against 60 ps (run top-eco-4).
 
 In scan shift both clock ports are driven by the 10 ns shift clock, within
 the same 30 ps of each other.
@@ -336,9 +342,12 @@ i runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 A load of the longest chain takes 16.6 us. ``make scan-shift-tile`` and
 ``make scan-shift-top`` shifted a pattern through every chain of the final
-netlists (run top-full-1). The chains are stitched after placement, grouped
-by clock gate, so their order follows the layout and changes with it. The
-ATPG netlist and its chain order must be taken from the released run.
+netlists (run top-full-1). ``make scan-shift-top`` passed again on the
+netlist of the second ECO round (run top-eco-2), which the fourth round
+changes only in the threshold voltage of three cells. The chains are
+stitched after placement, grouped by clock gate, so their order follows the
+layout and changes with it. The ATPG netlist and its chain order must be
+taken from the released run.
 
 
 Memory BIST
@@ -367,10 +376,10 @@ Power is taken from the final netlist with its parasitics at SS (0.63 V),
 driven by the activity of the power workload over its steady window, as the
 Agnel-WB power workload describes. The static drop is counted from the bump
 pads, with each rail held ideal where its M9 straps under a pad cross its M8
-straps (128 VDD and 124 VSS points in run top-full-1). The bumps, the package
+straps (128 VDD and 124 VSS points in run top-eco-4). The bumps, the package
 and the chip's grid are not part of it, and the chip must add their drop.
 
-.. list-table:: Power at the virus load, SS (run top-full-1)
+.. list-table:: Power at the virus load, SS (run top-eco-4)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -381,17 +390,18 @@ and the chip's grid are not part of it, and the chip must add their drop.
      - 150.6
      - 18.82 mW each, from run tile-full-1
    * - Eight band macros
-     - 72.1
-     - About 6.0 mW each from the macro's typical-only Liberty, plus 3 mW
-       each as an estimate
-   * - The top's own cells
-     - 49.6
-     - Activity of the final netlist in the workload
+     - 24.0
+     - 3 mW each as an estimate. The macro's Liberty is read without the
+       kit's placeholder power.
+   * - The top's own cells and nets
+     - 49.5
+     - Activity of the final netlist in the workload, with the nets that
+       the macros drive
    * - Block
-     - 272.3
-     - About 432 mA on each rail at 0.63 V
+     - 224.1
+     - The sign-off's power check at 0.63 V
 
-.. list-table:: Static drop at the virus load (runs top-full-1, tile-full-1)
+.. list-table:: Static drop at the virus load (runs top-eco-4, tile-full-1)
    :header-rows: 1
    :widths: 22 13 13 15 37
 
@@ -401,29 +411,30 @@ and the chip's grid are not part of it, and the chip must add their drop.
      - Limit
      - Worst place
    * - Top, pads to cells and macro pins
-     - 3.79% (23.9 mV)
-     - 3.68% (23.2 mV)
+     - 1.85% (11.7 mV)
+     - 1.61% (10.1 mV)
      - 2.0%
-     - VDD at macro 3's read clock buffer (378.7, 137.4 um), VSS at a clock
-       leaf buffer at pair 0 (115.5, 136.6 um)
+     - VDD at tile 4's pins (586.818, 35.459 um), VSS at the window port
+       buffer ``output4826`` on the south edge (838.053, 1.62 um)
    * - Tile, supply pins to cells
      - 0.346%
      - 0.349%
      - 0.4%
-     - At the output stage's clock buffers
+     - At the register tree's leaf buffers
    * - Both, at 1.25 times the power
-     - 4.74% (29.9 mV)
-     - 4.60% (29.0 mV)
+     - 2.751% (17.3 mV)
+     - 2.283% (14.4 mV)
      - 3%
-     - ``make ir-sum``, the two levels added point by point
+     - ``make ir-sum``, the two levels added point by point. VDD at
+       ``g_tile[4].u_tile/clkload2`` (607.82, 14.31 um), VSS at
+       ``g_tile[2].u_tile/clkbuf_3_1__f_clk_regs`` (307.10, 14.58 um)
 
-These are the figures of the first full run. In the third full run, with
-each macro pair between a VDD and a VSS column, denser straps over the macros
-and each macro at 3 mW, the block draws 222.35 mW and the top's drop is
-2.94% on VDD and 2.36% on VSS, at clock buffers in the macro pairs'
-channels, still over the top's 2.0% (run top-full-3; the Agnel-WB static IR
-drop record gives every figure and hot spot). The band macros' power is an
-estimate, so the power and drop figures are estimates too.
+The first full run had 3.79% on VDD and 3.68% on VSS against the top's
+2.0%, at the macro pairs, each of which then sat under one rail's bump (run
+top-full-1). The pairs now sit between a VDD and a VSS column, with denser
+straps over the macros and more straps around them. The Agnel-WB static IR
+drop record gives every run's figure and hot spot. The band macros' power is
+an estimate, so the power and drop figures are estimates too.
 
 
 Known limits
@@ -439,31 +450,21 @@ noted otherwise.
    * - Item
      - Figure
      - Run
-   * - Hold
-     - -36.2 ps worst (TT, ``scan_in[33]`` to a stage-2 register), with 25,
-       32 and 179 endpoints failing at SS, TT and FF
-     - top-full-1
    * - Slew at SS
-     - 121 pins over 0.32 ns, worst 0.380 ns
-     - top-full-1
-   * - Port register skew
-     - 89.3 ps at SS against 47.1 ps, 653 of 1,081 stream registers
-     - top-full-1
-   * - Static drop
-     - VDD 3.79% and VSS 3.68% against 2.0% for the top, and 4.74% and
-       4.60% against 3% for both levels at 1.25 times the power
-     - top-full-1
-   * - DRC
-     - 64,776 V6 spacing errors in the grid's via arrays
-     - top-full-1
-   * - Routing
-     - One M3 spacing error, and 16 shorts of the top's M2 VDD rail to the
-       tiles' north edges
-     - top-full-1
+     - 1,808 pins over 0.32 ns (1,212 at TT, 1,008 at FF). 1,806 of them
+       are tile inputs, the worst 0.741 ns at
+       ``g_tile[0].u_tile/row_data[2]``. The top's repair left these nets
+       unbuffered because the tile's timing views carried no input slew
+       limit. The other two are the CLK pins of two stage-2 clock gates
+       (0.337 ns), as in top-eco-2. A fifth ECO round buffers them.
+     - top-eco-4
    * - Flat timing across the levels
-     - Setup -85.0 ps (func, SS) into tile 0's ``stripe_height``, and hold
-       -33.4 ps on the ``clk`` to ``cfg_clk`` read data path
-     - top-full-1
+     - Setup -50.3 ps (func, SS) from ``g_pair[1].u_l2`` into tile 2's
+       ``row_data`` inputs, where the BUFx2 behind the pin takes 117 ps at a
+       626 ps input slew. 1,810 pins over their slew limit at SS, 1,214 at
+       TT and 1,011 at FF, nearly all of them the tiles' row inputs and the
+       cells behind them. Hold is met in every session (+0.2 ps at FF).
+     - top-eco-4
    * - Band macro model
      - Typical view only (0.7 V, 25 C), timed with 10% derates, and its
        power is an estimate. Not in the pending list.
@@ -472,6 +473,14 @@ noted otherwise.
      - Without cell delays, so it shows function and connection, not
        timing. Not in the pending list.
      - every run
+   * - Hand-off timing views
+     - The Liberty views that ``make views`` writes carry ``max_transition``
+       on their inputs only from commit ``974968a`` on. The constraints
+       that ``write_timing_model`` writes are scalar values taken at an
+       ideal input slew, without the 5% derates (Agnel-WB design review,
+       row 64). The chip must therefore time the block with the slew at
+       each of its inputs within 0.32 ns. Not in the pending list.
+     - every run to top-eco-4
 
-Fixes for the drop, the V6 spacing and the M2 shorts are in the flow and
-have not yet been measured.
+The fifth ECO round buffers the nets into the tile inputs and puts the two
+far clock gates on a buffer of their own. It has not been measured yet.

@@ -34,7 +34,7 @@ routed top, with no cell added and no router run. Its sign-off passes 29
 checks, setup and hold at every corner, the clocks, routing, DRC, LVS and the
 static drop among them. It fails on slew: since the sign-off reads the tile's
 timing views with the input slew limit that `write_timing_model` leaves out,
-it reports 1,806 tile input pins over 0.32 ns (worst 0.742 ns), which the
+it reports 1,806 tile input pins over 0.32 ns (worst 0.741 ns), which the
 top's flow never buffered, and the two clock gate CLK pins of `top-eco-2`.
 Flat timing misses setup by 50.3 ps at SS on the same slow tile inputs.
 
@@ -48,7 +48,7 @@ commit. The bench figures come from `+test=virus`.
 | core clock, setup at SS, TT, FF, tile | 941.176 ps, met | SIGNOFF PASS, worst +42.2 ps (SS) | [tile-full-1](runs/tile-full-1.rst) |
 | core clock, setup at SS, TT, FF, top | 941.176 ps, met | top +3.1 ps at SS (+5.0 ps in top-eco-2, -72.7 ps in top-eco-1) | [top-eco-4](runs/top-eco-4.rst) |
 | hold at SS, TT, FF | met | tile +5.6 ps (FF); top +4.1 ps at FF, +22.3 ps at TT, +6.7 ps at SS (-1.9 ps at FF in top-eco-2) | [tile-full-1](runs/tile-full-1.rst), [top-eco-4](runs/top-eco-4.rst) |
-| slew at SS | at most 0.32 ns | tile met; top 1,808 pins over at SS, 1,806 of them tile inputs (worst 0.742 ns) and 2 clock gate CLK pins (0.337 ns); capacitance met; clock slew 47.6 ps at TT, met | [top-eco-4](runs/top-eco-4.rst) |
+| slew at SS | at most 0.32 ns | tile met; top 1,808 pins over at SS, 1,806 of them tile inputs (worst 0.741 ns) and 2 clock gate CLK pins (0.337 ns); capacitance met; clock slew 47.6 ps at TT, met | [top-eco-4](runs/top-eco-4.rst) |
 | port register skew | within 5% of the period | tile 10.0 ps; top 39.3 ps at SS, 27.7 at TT, 33.6 at FF, met | [top-eco-4](runs/top-eco-4.rst) |
 | ingress throughput | at least 0.995 segments per cycle | 1.0000 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
 | windows per tile | at least 0.746 per cycle (lowest tile) | 0.7495 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
