@@ -804,9 +804,12 @@ model section lists them. A row stays open until the run named shows it.
      - serious
      - The sign-off reads copies of the views with the cells' 0.32 ns limit
        on every input (``make top-tile-limit-views``), and flat timing
-       checks slew and load at every pin. The fifth ECO round buffers the
-       nets; the next full run of the top should read the limit views from
-       its start.
-     - The top's sign-off (electrical, slew) and flat timing on the fifth
-       ECO round.
-     - Open. The sign-off of ``top-eco-4`` reports the 1,808 pins.
+       checks slew and load at every pin. A fifth ECO round that buffered
+       the nets at the tile edge did not route (``top-eco-5``). The nets
+       run mostly on M2 and M3, so the next full run of the top reads the
+       limit views from its start and takes the long hops to the tiles on
+       the upper layers.
+     - The top's sign-off (electrical, slew) and flat timing on the next
+       full run.
+     - Open. The sign-off of ``top-eco-4`` reports the 1,808 pins, and
+       ``top-eco-5`` gave no database.

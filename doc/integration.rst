@@ -456,7 +456,8 @@ noted otherwise.
        ``g_tile[0].u_tile/row_data[2]``. The top's repair left these nets
        unbuffered because the tile's timing views carried no input slew
        limit. The other two are the CLK pins of two stage-2 clock gates
-       (0.337 ns), as in top-eco-2. A fifth ECO round buffers them.
+       (0.337 ns), as in top-eco-2. A fifth ECO round that buffered them
+       did not route (top-eco-5).
      - top-eco-4
    * - Flat timing across the levels
      - Setup -50.3 ps (func, SS) from ``g_pair[1].u_l2`` into tile 2's
@@ -482,5 +483,7 @@ noted otherwise.
        each of its inputs within 0.32 ns. Not in the pending list.
      - every run to top-eco-4
 
-The fifth ECO round buffers the nets into the tile inputs and puts the two
-far clock gates on a buffer of their own. It has not been measured yet.
+A fifth ECO round buffered the nets into the tile inputs and put the two far
+clock gates on a buffer of their own. Its 2,637 buffers, most of them at the
+tiles' north edge, did not route (run top-eco-5), and the block is handed
+over with top-eco-4's figures.

@@ -115,22 +115,3 @@ $(FLOW_STAMPS)/agnel_wb.eco5.done: flow-agnel_wb-eco5
 signoff-top-eco5: flow-agnel_wb-eco5 top-tile-limit-views band-liberty
 	signoff run signoff/agnel_wb_eco5.toml
 
-# The sixth round runs the fourth round's script (flavour swaps for hold, stepped clock wires) on the
-# fifth round's routed database, so it adds no cell and runs no router. Its parasitics file and log lines
-# keep the fourth round's name (6_eco4.spef, "eco4,").
-ECO6_START := $(FLOW_BUILD)/results/asap7/agnel_wb/eco5
-
-.PHONY: flow-agnel_wb-eco6 signoff-top-eco6
-
-flow-agnel_wb-eco6: flow-agnel_wb-eco5
-	@$(call flow_stage,agnel_wb,eco6,$(FLOW_STAMPS)/agnel_wb.eco5.done,$(AGNEL_WB_ECO4_INPUTS),$(agnel_wb_SETTINGS) $(ECO4_SETUP_MARGIN) $(ECO4_HOLD_MARGIN) $(ECO_CORES)) \
-		$(call flow_orfs,agnel_wb,$(ECO_CPUS),$(ECO_CORES)) FLOW_VARIANT=eco6 \
-		ECO_START_ODB=$(ECO6_START)/6_final.odb ECO_START_SPEF=$(ECO6_START)/6_final.spef \
-		ECO_SETUP_MARGIN=$(ECO4_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO4_HOLD_MARGIN) \
-		RUN_SCRIPT=$(FLOW_ROOT)/flow/agnel_wb/eco4.tcl RUN_LOG_NAME_STEM=6_eco6 \
-		run do-6_report do-gds
-
-$(FLOW_STAMPS)/agnel_wb.eco6.done: flow-agnel_wb-eco6
-
-signoff-top-eco6: flow-agnel_wb-eco6 top-tile-limit-views band-liberty
-	signoff run signoff/agnel_wb_eco6.toml

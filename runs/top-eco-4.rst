@@ -97,8 +97,8 @@ top's repair nor its sign-off saw the slew. It also leaves out the 5% derates
 1,806 of the 4,336 tile input pins are over 320 ps, 1,721 of them
 ``row_data``, the worst 741.5 ps at ``g_tile[0].u_tile/row_data[2]``.
 
-The fix is the fifth round (``top-eco-5``), which buffers these nets, and the
-next full run of the top should read the limit views from the start. Flat
+The fifth round (``top-eco-5``) buffered these nets and did not route, so the
+fix is a full run of the top that reads the limit views from the start. Flat
 timing now also checks slew and load at every pin (``make flat-timing
 TOP_ECO=eco4``):
 

@@ -36,7 +36,11 @@ static drop among them. It fails on slew: since the sign-off reads the tile's
 timing views with the input slew limit that `write_timing_model` leaves out,
 it reports 1,806 tile input pins over 0.32 ns (worst 0.741 ns), which the
 top's flow never buffered, and the two clock gate CLK pins of `top-eco-2`.
-Flat timing misses setup by 50.3 ps at SS on the same slow tile inputs.
+Flat timing misses setup by 50.3 ps at SS on the same slow tile inputs. A
+fifth round ([top-eco-5](runs/top-eco-5.rst)) buffered those nets at the
+tile edge and its route did not converge (23,008 markers after three
+passes); the nets run mostly on M2 and M3, and the fix is a full run of the
+top that reads the limit views from its start.
 
 ## Targets and results
 
@@ -136,10 +140,16 @@ Known to be open beyond those rows:
   it needs no router ([top-eco-4](runs/top-eco-4.rst)). The make variable
   `TOP_ECO` names the round that `make signoff`, the own checks and the views
   read; it is `eco4`.
+- The fifth round (`make flow-agnel_wb-eco5`, `signoff/agnel_wb_eco5.toml`)
+  reads the limit views, buffers the nets into the tiles and the far clock
+  gates, and routes the changed nets ([top-eco-5](runs/top-eco-5.rst)). Its
+  2,637 buffers, 1,980 of them in the 5 um above the tiles' pins, left
+  23,008 router markers after three passes, and the stage was stopped.
 - The tile's timing views carry no input slew limit and scalar constraints
   taken at an ideal input slew, without the derates (review row 64). The
-  sign-off reads copies with the limit (`make top-tile-limit-views`); the
-  flow and the hand-off views (`make views`) do not have it yet.
+  sign-off reads copies with the limit (`make top-tile-limit-views`), and
+  the hand-off views (`make views`) carry it too. The flow does not read
+  them yet, since that starts the top again from synthesis.
 - The `cfg_clk` root chain scales from SS to FF unlike the trunk, so its
   crossings into `clk` need long hold chains that cost setup (review row 61).
 - The channel straps still draw their via stacks without the enclosure
@@ -183,7 +193,7 @@ level.
 | `make flow-agnel_wb-eco2 signoff-top-eco2` | the second ECO round on the first round's routed top, and its own sign-off |
 | `make flow-agnel_wb-eco3 signoff-top-eco3` | the third ECO round on the second round's routed top (no usable result), and its own sign-off |
 | `make flow-agnel_wb-eco4 signoff-top-eco4` | the fourth ECO round (flavour swaps and redrawn clock wires, no router) on the second round's routed top, and its own sign-off |
-| `make flow-agnel_wb-eco5 signoff-top-eco5` | the fifth ECO round (buffers into the tiles and on the far clock gates, changed nets routed) on the fourth round's top, and its own sign-off |
+| `make flow-agnel_wb-eco5 signoff-top-eco5` | the fifth ECO round (buffers into the tiles and on the far clock gates, changed nets routed) on the fourth round's top (its route did not converge), and its own sign-off |
 | `make views views-pictures` | the hand-off views of both levels under `build/views`, and pictures from their GDS |
 | `make band-liberty` | the band macro's view without its placeholder power, for the sign-off |
 
