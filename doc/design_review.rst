@@ -805,10 +805,11 @@ model section lists them. A row stays open until the run named shows it.
      - The sign-off reads copies of the views with the cells' 0.32 ns limit
        on every input (``make top-tile-limit-views``), and flat timing
        checks slew and load at every pin. A fifth ECO round that buffered
-       the nets at the tile edge did not route (``top-eco-5``). The nets
-       run mostly on M2 and M3, so the next full run of the top reads the
-       limit views from its start and takes the long hops to the tiles on
-       the upper layers.
+       the nets at the tile edge did not route (``top-eco-5``). The 1,206
+       nets average 238 um with a third of their wire on M2 and M3 and
+       almost none on M7, so the next full run of the top reads the limit
+       views from its start and takes the long hops to the tiles on the
+       upper layers.
      - The top's sign-off (electrical, slew) and flat timing on the next
        full run.
      - Open. The sign-off of ``top-eco-4`` reports the 1,808 pins, and

@@ -81,12 +81,17 @@ tile pin passes through it, and each buffer there adds two pins and a stack
 from M1 to the pin layers beside the ones already there. The router's count
 grew with that crowding.
 
-The slow nets themselves are long routes on the thin layers. The net of the
-flat timing miss (``g_pair[1].u_l2.g_pixel[6].u_data.q[17]``, from
+The slow nets themselves are long. The 1,206 nets that reach a tile input
+over the limit hold 287,081 um of wire in the final DEF of ``top-eco-4``,
+238 um a net on average (a quarter under 222 um, the longest 325 um), with
+27.8% of it on M2, 4.4% on M3, 35.4% on M4, 8.6% on M5, 23.6% on M6 and
+0.1% on M7. The net of the flat timing miss (``g_pair[1].u_l2.g_pixel[6].u_data.q[17]``, from
 ``_17587_`` to the ``row_data[401]`` pins of tiles 2 and 3) has 288.7 um of
 wire in the final DEF of ``top-eco-4``: 151.7 um on M2, 70.3 um on M3,
 20.2 um on M4, 8.5 um on M5 and 38.0 um on M6, hence its 7.6 kOhm.
-Buffers at the loads do not shorten that wire.
+Buffers at the loads do not shorten that wire. The figures come from a
+scratch script that sums each routed segment's length by layer for the nets
+of the sign-off's slew report.
 
 What follows
 ------------

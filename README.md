@@ -39,8 +39,9 @@ top's flow never buffered, and the two clock gate CLK pins of `top-eco-2`.
 Flat timing misses setup by 50.3 ps at SS on the same slow tile inputs. A
 fifth round ([top-eco-5](runs/top-eco-5.rst)) buffered those nets at the
 tile edge and its route did not converge (23,008 markers after three
-passes); the nets run mostly on M2 and M3, and the fix is a full run of the
-top that reads the limit views from its start.
+passes). The 1,206 slow nets average 238 um, with a third of their wire on
+M2 and M3 and almost none on M7, so the fix is a full run of the top that
+reads the limit views from its start.
 
 ## Targets and results
 
