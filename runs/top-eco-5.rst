@@ -93,15 +93,32 @@ Buffers at the loads do not shorten that wire. The figures come from a
 scratch script that sums each routed segment's length by layer for the nets
 of the sign-off's slew report.
 
+A second scratch session on ``top-eco-4``'s database, with the limit views,
+priced every signal net's placement estimate at one layer's resistance and
+capacitance in turn (``set_wire_rc -signal -layer``). It asks what the
+layer alone does, not whether the nets fit there:
+
+======== ============ ==============
+ layer    slew pins    setup, SS
+======== ============ ==============
+ M2       2,417        -118.0 ps
+ M3       1,841        -22.7 ps
+ M4       1,005        -31.9 ps
+ M5       733          -16.0 ps
+ M6       10           -15.6 ps
+ M7       6            +8.4 ps
+======== ============ ==============
+
+On the extracted parasitics the same session reads the sign-off's 1,808.
+
 What follows
 ------------
 
 - The round is not kept, and ``top-eco-4`` stays the best database.
-- The tile input slew needs the top's long strip-to-tile nets on the upper
-  layers and repeaters along them, planned in a full run of the top that
-  reads the tile's limit views from the start (its repair then sees the
-  limit at placement), rather than buffers added at the tile edge of a
-  routed top.
+- The tile input slew needs the top's long strip-to-tile nets on M6 and M7,
+  or repeaters along them, planned in a full run of the top that reads the
+  tile's limit views from the start (its repair then sees the limit at
+  placement), rather than buffers added at the tile edge of a routed top.
 - The stage should destroy the wires of ``net20376`` and ``net18584`` before
   its first route, since the router stops on both pins in every try.
 
