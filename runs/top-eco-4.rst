@@ -123,5 +123,6 @@ Not checked
   alone; their delay change is inside the extraction's figures above. Why
   the router's check flagged the step of one net and not those of the other
   seven was not traced.
-- The hand-off views of both levels (``make views``) still carry no input
-  slew limit.
+- The hand-off views were rebuilt from this round (``make views``, 04:47
+  to 04:53 UTC) and carry the limit on 637 top and 551 tile inputs; they
+  were not read back in a timing session.
