@@ -124,5 +124,5 @@ Not checked
   the router's check flagged the step of one net and not those of the other
   seven was not traced.
 - The hand-off views were rebuilt from this round (``make views``, 04:47
-  to 04:53 UTC) and carry the limit on 637 top and 551 tile inputs; they
-  were not read back in a timing session.
+  to 04:53 UTC) and carry the limit on 637 top and 551 tile inputs. OpenSTA
+  reads all six, but no timing session was run on them.
