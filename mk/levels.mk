@@ -107,7 +107,7 @@ levels-faults:
 	$(call levels_fault,flat-slack,$(call flat_fault,flat-slack,$(FLAT_SDC_FUNC) $(FLAT_CASES)/tight_clock.sdc,$(FLAT_SPEF_SLOW), \
 	  $(FLAT_LIBERTY_SLOW) $(BAND_LIBERTY)),^FAIL slack setup -[5-9][0-9]{2}\.); \
 	$(call levels_fault,flat-slew,$(call flat_fault,flat-slew,$(FLAT_SDC_FUNC) $(FLAT_CASES)/tight_slew.sdc,$(FLAT_SPEF_SLOW), \
-	  $(FLAT_LIBERTY_SLOW) $(BAND_LIBERTY)),^FAIL slew: [0-9]{5,} pins over); \
+	  $(FLAT_LIBERTY_SLOW) $(BAND_LIBERTY)),^FAIL slew: [0-9]{5}[0-9]* pins over); \
 	exit $$status
 
 .DEFAULT_GOAL := $(levels_default_goal)
