@@ -338,7 +338,9 @@ The reset value of GEOMETRY is 0x0010_0006 (H = 6, S = 16).
      - ACTIVE_GEOMETRY
      - RO
      - core
-     - GEOMETRY (the copy follows GEOMETRY while ``rst_n`` is low)
+     - GEOMETRY (during a core reset, and during a configuration reset before
+       the first frame start after a core reset, the copy follows GEOMETRY,
+       see Resets)
    * - 0x10
      - ERROR_COUNT
      - RW, a write clears
@@ -491,14 +493,17 @@ is taken after that edge applies to the next frame. In between, either frame
 may take it. A geometry update never splits a frame and never delays a
 segment that is not a frame start.
 
-A configuration reset requests no update, and it leaves a pending update and
-its value as they were. A write whose response was taken before C0 has made
-its request, and one whose response was not taken makes none. A pending update
-is still applied at the next frame start while GEOMETRY reads its reset value,
-so ACTIVE_GEOMETRY then differs from GEOMETRY until software writes GEOMETRY
+Once the ingress has accepted a frame start after the last core reset, a
+configuration reset requests no update, and it leaves a pending update and its
+value as they were. A write whose response was taken before C0 has made its
+request, and one whose response was not taken makes none. A pending update is
+still applied at the next frame start while GEOMETRY reads its reset value, so
+ACTIVE_GEOMETRY then differs from GEOMETRY until software writes GEOMETRY
 again. A core reset discards a pending update and loads ACTIVE_GEOMETRY from
-GEOMETRY, so a core reset after a configuration reset loads the reset
-value.
+GEOMETRY, so a core reset after a configuration reset loads the reset value.
+A configuration reset before the first frame start after a core reset
+discards a pending update and loads the reset value, as given under
+Configuration reset.
 
 
 Memory BIST
@@ -655,10 +660,36 @@ reset. C0 and C1 play the parts for ``cfg_rst_n`` that E0 and D0 play for
 
 A configuration reset alone returns GEOMETRY to its reset value and discards
 any write whose response has not been taken, together with its action on the
-core domain. It requests no geometry update. The core's geometry, a pending
-update, STATUS, ERROR_COUNT and the BIST state are not affected, and the
-stream and window ports continue without a gap. The AXI4-Lite master must be
-reset with ``cfg_rst_n``, because a response it waits for can be lost.
+core domain. Its effect on the core depends on whether the ingress has
+accepted a frame start since the last core reset.
+
+- After a frame start, the core is not affected. Its geometry, a pending
+  update, STATUS, ERROR_COUNT and the BIST state are kept, and the stream and
+  window ports continue without a gap.
+- Before the first frame start, the configuration reset also restarts the
+  core's copy of the configuration. At every ``clk`` edge after C0 up to the
+  ``clk`` edge at C1, ACTIVE_GEOMETRY follows GEOMETRY and so takes its reset
+  value, a pending geometry update and a pending BIST request are discarded,
+  and a running march ends, so BUSY and DONE read 0. STATUS and ERROR_COUNT
+  are kept, and the ingress goes on accepting segments as before. A frame
+  start accepted at one of these edges ends the restart, and its frame runs
+  in the reset geometry.
+
+The AXI4-Lite master must be reset with ``cfg_rst_n``, because a response it
+waits for can be lost.
+
+Power-up
+--------
+
+Every register starts at an arbitrary value. Both resets must be applied
+before the upstream offers the first frame start, in either order or
+overlapping. After both, and with no write to GEOMETRY, GEOMETRY and
+ACTIVE_GEOMETRY read 0x0010_0006, STATUS, ERROR_COUNT and BIST_STATUS read
+0 unless a segment was dropped in between, and frames run in the reset
+geometry. When the core reset ends first, the copy that it took from GEOMETRY
+is replaced by the reset value during the configuration reset, as given
+above. A frame start accepted before the configuration domain's first reset
+runs in whatever geometry GEOMETRY held at power-up, which may be illegal.
 
 
 Requests that meet

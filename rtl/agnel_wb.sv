@@ -79,6 +79,9 @@ module agnel_wb
   logic [STATUS_BITS-1:0]                 status_clear_bits;
   logic                                   error_clear_request;
   logic                                   bist_request;
+  logic                                   config_reset;
+  logic                                   config_restart;
+  logic                                   bist_rst_q;
   logic [HEIGHT_BITS-1:0]                 active_height;
   logic [WIDTH_BITS-1:0]                  active_width;
   logic [STATUS_BITS-1:0]                 status;
@@ -212,7 +215,8 @@ module agnel_wb
     .status_clear_request (status_clear_request),
     .status_clear_bits    (status_clear_bits),
     .error_clear_request  (error_clear_request),
-    .bist_request         (bist_request)
+    .bist_request         (bist_request),
+    .config_reset         (config_reset)
   );
 
   // stream ingress and band write
@@ -232,6 +236,7 @@ module agnel_wb
     .status_clear_bits    (status_clear_bits),
     .error_clear_request  (error_clear_request),
     .bist_request         (bist_request),
+    .config_reset         (config_reset),
     .row_free             (row_free),
     .drained              (drained),
     .write_valid          (write_valid),
@@ -242,6 +247,7 @@ module agnel_wb
     .written_count        (written_count),
     .active_height        (active_height),
     .active_width         (active_width),
+    .config_restart       (config_restart),
     .bist_start           (bist_start),
     .bist_requested       (bist_requested),
     .bist_busy            (bist_busy),
@@ -305,9 +311,12 @@ module agnel_wb
     .out_column         (band_column)
   );
 
+  // a configuration reset before the first frame also stops a march
+  assign bist_rst_q = rst_q & ~config_restart;
+
   wb_mbist u_mbist (
     .clk           (clk),
-    .rst_q         (rst_q),
+    .rst_q         (bist_rst_q),
     .start         (bist_start),
     .band_data     (band_data),
     .busy          (bist_busy),

@@ -77,4 +77,30 @@ module wb_bookkeep
 
   assign row_free = write_valid ? free_after : free_here;
 
+  // merge checks
+  // Simulation only. The guard starts at zero and opens at the first edge that sees the reset, since
+  // rst_q itself starts at a random value.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q && checks_armed) begin
+      for (int r = 0; r < BAND_ROWS; r++) begin
+        assert (count[r] >= 2'(even_release[r]) + 2'(odd_release[r]));
+        assert (!(written[r] && (even_release[r] || odd_release[r])));
+        assert (!(written[r] && count[r] != 2'd0));
+      end
+      for (int i = 0; i < TILES; i++) begin
+        for (int j = i + 2; j < TILES; j += 2) begin
+          assert (!(release_valid[i] && release_valid[j] && release_band[i] == release_band[j]));
+        end
+      end
+    end
+  end
+
 endmodule

@@ -39,7 +39,8 @@ module wb_cfg
   output logic                        status_clear_request,
   output logic [STATUS_BITS-1:0]      status_clear_bits,
   output logic                        error_clear_request,
-  output logic                        bist_request
+  output logic                        bist_request,
+  output logic                        config_reset
 );
 
   localparam int STROBES = CFG_DATA_BITS / 8;
@@ -196,6 +197,11 @@ module wb_cfg
       status_clear_request <= response_taken & status_after_response;
       error_clear_request <= response_taken & error_after_response;
     end
+  end
+
+  // the core sees the configuration reset as a level
+  always_ff @(posedge cfg_clk) begin
+    config_reset <= ~cfg_rst_n;
   end
 
   // read mux, core registers included

@@ -18,6 +18,7 @@ module wb_ingress
   input  logic [STATUS_BITS-1:0]      status_clear_bits,
   input  logic                        error_clear_request,
   input  logic                        bist_request,
+  input  logic                        config_reset,
 
   input  logic                        row_free,
   input  logic                        drained,
@@ -30,6 +31,7 @@ module wb_ingress
   output logic [HEIGHT_BITS-1:0]      active_height,
   output logic [WIDTH_BITS-1:0]       active_width,
 
+  output logic                        config_restart,
   output logic                        bist_start,
   output logic                        bist_requested,
   input  logic                        bist_busy,
@@ -90,6 +92,8 @@ module wb_ingress
   logic                        error_clear_event;
   logic                        bist_event;
 
+  logic                        awaiting_frame;
+  logic                        reload;
   logic                        geometry_pending;
   logic [HEIGHT_BITS-1:0]      staged_height;
   logic [WIDTH_BITS-1:0]       staged_width;
@@ -196,7 +200,7 @@ module wb_ingress
       head_row <= s_axis_tuser[ROW_INDEX_BITS-1:0];
       head_start <= s_axis_tuser[ROW_INDEX_BITS];
       head_last <= s_axis_tlast;
-      head_apply <= geometry_pending;
+      head_apply <= geometry_pending & ~config_restart;
       head_height <= staged_height;
       head_width <= staged_width;
     end else if (head_from_skid) begin
@@ -216,7 +220,7 @@ module wb_ingress
       skid_row <= s_axis_tuser[ROW_INDEX_BITS-1:0];
       skid_start <= s_axis_tuser[ROW_INDEX_BITS];
       skid_last <= s_axis_tlast;
-      skid_apply <= geometry_pending;
+      skid_apply <= geometry_pending & ~config_restart;
       skid_height <= staged_height;
       skid_width <= staged_width;
     end
@@ -237,9 +241,23 @@ module wb_ingress
   assign error_clear_event = error_clear_request & ~error_clear_seen;
   assign bist_event = bist_request & ~bist_request_seen;
 
-  // geometry
+  // configuration reset before the first frame
+  // At power-up the core reset can end before the configuration domain's first reset, and the
+  // copy then holds GEOMETRY's power-up content. Until the ingress accepts a frame start, a
+  // configuration reset therefore restarts the core's copy, a pending update and the BIST state.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
+      awaiting_frame <= 1'b1;
+    end else if (accept_start) begin
+      awaiting_frame <= 1'b0;
+    end
+  end
+
+  assign config_restart = awaiting_frame & config_reset;
+
+  // geometry
+  always_ff @(posedge clk) begin
+    if (!rst_q | config_restart) begin
       geometry_pending <= 1'b0;
     end else if (geometry_event) begin
       geometry_pending <= 1'b1;
@@ -255,10 +273,11 @@ module wb_ingress
     end
   end
 
-  // the copy follows the register during a core reset
-  assign load_geometry = ~rst_q | apply;
-  assign load_height = rst_q ? head_height : geometry_height;
-  assign load_width = rst_q ? head_width : geometry_width;
+  // the copy follows the register during either restart
+  assign reload = ~rst_q | config_restart;
+  assign load_geometry = reload | apply;
+  assign load_height = reload ? geometry_height : head_height;
+  assign load_width = reload ? geometry_width : head_width;
 
   always_ff @(posedge clk) begin
     if (load_geometry) begin
@@ -318,7 +337,7 @@ module wb_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!rst_q | config_restart) begin
       state <= WAIT_START;
     end else begin
       state <= state_next;
@@ -378,7 +397,7 @@ module wb_ingress
 
   // memory test grant
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!rst_q | config_restart) begin
       bist_requested <= 1'b0;
       bist_start <= 1'b0;
     end else begin

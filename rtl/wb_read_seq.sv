@@ -221,4 +221,22 @@ module wb_read_seq
     read_column <= head_column;
   end
 
+  // credit checks
+  // Simulation only, armed at the first edge that sees the reset, as in wb_bookkeep.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q && checks_armed) begin
+      for (int t = 0; t < TILES; t++) begin
+        assert (!(credit_return[t] && credit[t] == CREDIT_BITS'(SLOTS)));
+      end
+    end
+  end
+
 endmodule
