@@ -1,5 +1,5 @@
 include = ["signoff/agnel_wb.limits.toml", "signoff/agnel_wb.common.toml"]
-name = "agnel_wb-eco"
+name = "agnel_wb_eco"
 
 # the setup and slew repair on the routed top (make flow-agnel_wb-eco)
 [vars]

@@ -1,5 +1,5 @@
 include = ["signoff/agnel_wb.limits.toml", "signoff/agnel_wb.common.toml"]
-name = "agnel_wb-eco2"
+name = "agnel_wb_eco2"
 
 # the second ECO round: a buffer on the net over the slew limit (make flow-agnel_wb-eco2)
 [vars]
