@@ -287,8 +287,10 @@ Resets
 ======
 
 Both resets are synchronous and active low, and either may be applied alone,
-in any order. One edge at low is a complete reset. The edges seen at the
-ports are given in the Agnel-WB interface (Resets).
+in any order. One edge at low is a complete reset. At power-up both must be
+applied, in either order or together, before the upstream offers the first
+frame start. The edges seen at the ports are given in the Agnel-WB interface
+(Resets).
 
 .. list-table::
    :header-rows: 1

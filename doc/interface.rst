@@ -11,7 +11,9 @@ seen at the ports and registers of ``agnel_wb`` and of the hardened tile
 in the Agnel-WB specification.
 
 An edge is a rising edge of the clock named for the port. A transfer takes
-place at an edge that samples both valid and ready high. Every output leaves
+place at an edge that samples both valid and ready high. An output that rises
+or falls at edge X is loaded at X and first sampled with its new value at
+X+1. Every output leaves
 from a register. The exceptions are the receiving readies, which are gated by
 their reset pin, as described under Resets.
 
@@ -258,9 +260,9 @@ Stream ingress
 
 The ingress accepts a segment at every edge where ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. A segment that has been accepted is written to
-the band, or dropped as described under Dropped segments. ``s_axis_tready``
-may be low at any edge, and the upstream must hold a segment until it is
-taken. It is low in these cases:
+the band, or dropped as described under Dropped segments. The upstream must
+hold a segment until it is taken. ``s_axis_tready`` is low only in these
+cases, and for at most two edges after each has ended:
 
 - at every edge that samples ``rst_n`` low and at the first four edges that
   sample it high again (see Core reset),
@@ -343,7 +345,7 @@ The reset value of GEOMETRY is 0x0010_0006 (H = 6, S = 16).
        see Resets)
    * - 0x10
      - ERROR_COUNT
-     - RW, a write clears
+     - RW, any write with a strobe set clears it
      - core
      - 0x0000_0000
    * - 0x14
@@ -410,7 +412,10 @@ The reset value of GEOMETRY is 0x0010_0006 (H = 6, S = 16).
      - Bit m is set when a read of macro m mismatched in the last march.
 
 The STATUS bits are sticky. Each is set by its event and cleared only by a
-write of 1 to it or by a core reset. ERROR_COUNT counts one for every accepted
+write of 1 to it or by a core reset. An error reaches STATUS and ERROR_COUNT
+at the edge at which the ingress writes or drops its segment or takes up an
+early frame start: edge A+1 for a segment accepted at A, later while
+backpressure, a held frame start or a march keeps it in the ingress. ERROR_COUNT counts one for every accepted
 segment that sets at least one STATUS bit, whatever the number of bits it
 sets. An early frame start counts once, on the frame start that caused it. The
 zero segments written after it are not counted.
@@ -421,13 +426,15 @@ AXI4-Lite behaviour
 A write is accepted when its address and data are both valid, no write
 response is open and ``cfg_rst_n`` is high. Address and data are accepted at
 the same edge A, and ``s_axil_awready`` equals ``s_axil_wready``. The readies
-are registered, so they rise at the edge after the valids are first seen and
-a write is accepted at the second edge that samples both valids high, at the
-earliest. ``s_axil_bvalid`` rises at edge A+1 and stays high until
-``s_axil_bready`` takes the response. A read is accepted in the same way when
+are registered, so they rise at the edge that first samples both valids high,
+and a write is accepted at the next edge at the earliest. ``s_axil_bvalid``
+rises at edge A+1 and stays high until ``s_axil_bready`` takes the
+response. A read is accepted in the same way when
 its address is valid, no read response is open and ``cfg_rst_n`` is high, and
 ``s_axil_rvalid`` rises at edge A+1. At most one write and one read are open
-at a time, and the two channels are independent.
+at a time, and the two channels are independent. A write or read that waits
+for an open response of its channel is accepted at the edge after the one
+that takes that response.
 
 Writes honour the byte strobes. A field that spans two bytes (WIDTH) is merged
 from the written bytes and the register's present bytes before it is checked.
@@ -514,8 +521,8 @@ and BUSY reads 1 from then on. The core grants the request at a frame boundary
 once the block has drained, that is, while the ingress waits for a frame start
 and has not begun writing a frame. A frame start that arrives while a request
 is pending is held, as given under Held frame start, until the march has
-ended. From the edge after the grant to the end of the march
-``s_axis_tready`` is low.
+ended. From the edge after the grant to the edge after the march ends
+(B+1555 on a drained block) ``s_axis_tready`` is low.
 
 The march runs on all eight macros at once. When it begins, DONE and FAIL are
 cleared. When it ends, DONE is 1, BUSY is 0 and FAIL holds one bit for each

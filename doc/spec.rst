@@ -484,9 +484,15 @@ says so. A later edge adds latency but no new interleaving.
        and lowers each count by the number of releases for it (0, 1 or 2).
        A release that would take a count below zero, or two releases of one
        row from tiles of one parity, is an error. The protocol model checks
-       it. The RTL carries no assertion for it, because the gate-level runs
-       start from random register states and an assertion would fire before
-       the reset has acted.
+       it, and every simulation of the RTL checks it with assertions. Those
+       in ``wb_bookkeep`` check that no count goes below zero, that no row is
+       written and released at one edge or written while its count is above
+       zero, and that two tiles of one parity never release one row at one
+       edge. The one in ``wb_read_seq`` checks that no credit returns to a
+       tile whose credit counter is full. They open at the first edge that
+       samples ``rst_q`` low, through a simulation-only flag that starts at
+       zero, because ``rst_q`` itself starts at a random value in the
+       gate-level runs. Synthesis drops them.
    * - R4
      - A release returns its slot credit at the edge of its count decrement,
        and a credit returned at edge M can be spent at M+1. The model has
@@ -605,10 +611,11 @@ deliver every row just in time, so W alone is not a usable reference. The
 other five windows of a step follow one per cycle, as the rotation of the
 slots produces them, and are not counted separately. Cycles in which the
 output stage is full are not counted. In the RTL the first window meets the
-limit with no spare cycle when W decides. The testbench does not measure
-either latency. Both are to be measured by a script of the project's own on
-the power workload run and on a run without stalls, and that script is not
-yet written.
+limit with no spare cycle when W decides. The latency script (``make
+latency``) measures both for every tile on the RTL's power workload run
+(``+test=virus``), from a trace of the band reads, slot writes, step ends and
+output register loads in the run's steady window, and fails when either limit
+is exceeded.
 
 
 Clocks, resets and modes
@@ -664,6 +671,16 @@ transfer is accepted at an edge that samples the reset low. The ready register
 of the ingress is cleared by the pin and by the stretched reset, so
 ``s_axis_tready`` stays low through D0+3. The edges seen at the ports are
 given in the Agnel-WB interface.
+
+During a core reset the ingress's geometry copy loads GEOMETRY at every edge.
+At power-up the core reset can end before the configuration domain's first
+reset, and the copy then holds whatever GEOMETRY held at power-up. The
+configuration domain therefore passes a registered copy of its reset pin to the
+core. Until the ingress accepts a frame start after a core reset, this level
+reloads the geometry copy from GEOMETRY, clears a pending geometry update and a
+pending BIST request, and resets the march. After the first frame start it has
+no effect, so a configuration reset in mid-stream leaves the core's geometry
+alone.
 
 .. list-table::
    :header-rows: 1

@@ -121,9 +121,16 @@ clocks pass, and the deck finds no bend at the channel straps' stacks:
  DRC                         8,043 AUX.3 of M5 and of M6  pass
  static drop VDD / VSS       1.86% / 1.48%                1.864% / 1.482%
  placed cells                47,665                       47,983
- cells of both levels        not recorded                 202,188
+ cells of both levels        not recorded                 271,751 (see below)
  power                       225.8 mW                     226.1 mW
 =========================== ============================ ============================
+
+The top's 47,983 cells are the count after the tree stage's repair, and a
+tile's 27,971 are its routed cells without fill, tap and decap cells, so the
+block held about 271,751 cells (47,983 and eight tiles of 27,971), 36% over
+the estimate of about 200,000. The sign-off's all_levels_cells figure read
+202,188, which is not this sum, and was given here as the block's count by
+mistake.
 
 The five setup endpoints are ``cfg_clk`` to ``clk`` bits into
 ``u_ingress`` at SS. On the worst, 19 BUFx2 hold buffers in R flavour from

@@ -2,7 +2,7 @@
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
-# the top holds about 180,000 cells with its tiles, so every tool gets three times the time
+# the top holds about 270,000 cells with its tiles, so every tool gets three times the time
 patience = 3
 
 [vars]
