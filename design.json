@@ -63,7 +63,8 @@
       "+test=cfg_reset",
       "+test=malformed",
       "+test=bist",
-      "+test=registers"
+      "+test=registers",
+      "+test=power_up"
     ]
   },
   "spec": "doc/spec.rst",

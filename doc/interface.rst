@@ -677,7 +677,8 @@ accepted a frame start since the last core reset.
   core's copy of the configuration. At every ``clk`` edge after C0 up to the
   ``clk`` edge at C1, ACTIVE_GEOMETRY follows GEOMETRY and so takes its reset
   value, a pending geometry update and a pending BIST request are discarded,
-  and a running march ends, so BUSY and DONE read 0. STATUS and ERROR_COUNT
+  and the march logic is reset, so a running march ends and BUSY, DONE and
+  FAIL read 0, even after a march that had ended. STATUS and ERROR_COUNT
   are kept, and the ingress goes on accepting segments as before. A frame
   start accepted at one of these edges ends the restart, and its frame runs
   in the reset geometry.
@@ -688,12 +689,14 @@ waits for can be lost.
 Power-up
 --------
 
-Every register starts at an arbitrary value. Both resets must be applied
-before the upstream offers the first frame start, in either order or
-overlapping. After both, and with no write to GEOMETRY, GEOMETRY and
-ACTIVE_GEOMETRY read 0x0010_0006, STATUS, ERROR_COUNT and BIST_STATUS read
-0 unless a segment was dropped in between, and frames run in the reset
-geometry. When the core reset ends first, the copy that it took from GEOMETRY
+Every register starts at an arbitrary value, so until the configuration
+domain's first reset the AXI4-Lite outputs and the requests that the domain
+passes to the core are arbitrary too. Both resets must be applied before the
+upstream offers the first frame start, in either order or overlapping. After
+both, and with no write to GEOMETRY, GEOMETRY and ACTIVE_GEOMETRY read
+0x0010_0006, BIST_STATUS reads 0, STATUS and ERROR_COUNT read 0 unless the
+ingress has dropped a segment since the core reset, and frames run in the
+reset geometry. When the core reset ends first, the copy that it took from GEOMETRY
 is replaced by the reset value during the configuration reset, as given
 above. A frame start accepted before the configuration domain's first reset
 runs in whatever geometry GEOMETRY held at power-up, which may be illegal.

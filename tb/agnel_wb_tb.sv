@@ -666,8 +666,8 @@ module agnel_wb_tb;
           fail("an AXI4-Lite ready is high at the first cfg_clk edge after cfg_rst_n is released");
         if (cfg_in_reset) cfg_armed = 1;
         cfg_in_reset = 0;
-        if (s_axil_awready !== s_axil_wready) fail("s_axil_awready and s_axil_wready differ");
         if (cfg_armed) begin
+          if (s_axil_awready !== s_axil_wready) fail("s_axil_awready and s_axil_wready differ");
           if (b_stalled && (!s_axil_bvalid || s_axil_bresp !== b_stalled_response))
             fail("s_axil_bvalid dropped or s_axil_bresp changed before s_axil_bready");
           if (s_axil_bvalid && writes_open == 0) fail("s_axil_bvalid without an accepted write");
@@ -720,6 +720,8 @@ module agnel_wb_tb;
     rst_n = 0;
     rst_next = 0;
     cfg_rst_n = 0;
+    // the power-up run resets the configuration domain after the core
+    if (test_name == "power_up") cfg_rst_n = 1;
     s_axis_tdata = '0;
     s_axis_tuser = '0;
     s_axis_tlast = 0;
@@ -2157,13 +2159,56 @@ module agnel_wb_tb;
     expect_status("after a count met its clear");
   endtask
 
+  // core reset at clk edges 1 to 8, configuration reset at edges 17 to 24
+  task automatic power_up_core_first();
+    while (cycle < 8) core_tick();
+    rst_next = 1;
+    while (cycle < 16) core_tick();
+    cfg_rst_n = 0;
+    while (cycle < 24) core_tick();
+    cfg_rst_n = 1;
+  endtask
+
+  task automatic test_power_up();
+    longint first;
+    logic [31:0] data;
+    logic [1:0] response;
+    if (reset_edge != 1 || release_edge != 9)
+      fail($sformatf("bench: core reset from edge %0d to %0d, expected 1 to 8", reset_edge, release_edge - 1));
+
+    // a read offered at C1, then the power-up values
+    axi_read(GEOMETRY, data, response);
+    if (data !== GEOMETRY_RESET)
+      fail($sformatf("power-up GEOMETRY, read offered at C1: 0x%08h, expected 0x%08h", data, GEOMETRY_RESET));
+    expect_register(ACTIVE_GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF, "power-up ACTIVE_GEOMETRY");
+    expect_register(BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "power-up BIST_STATUS");
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "power-up STATUS");
+    expect_register(ERROR_COUNT, 32'h0, 32'hFFFF_FFFF, "power-up ERROR_COUNT");
+
+    // two frames in the reset geometry
+    first = accepted_total;
+    send_frames(6, 16, 2);
+    drain(8000, "power-up frames");
+    if (accepted_total - first != 2 * 768)
+      fail($sformatf("power-up frames: %0d segments accepted, expected 1536", accepted_total - first));
+    expect_register(ACTIVE_GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF, "ACTIVE_GEOMETRY after the power-up frames");
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the power-up frames");
+    expect_register(ERROR_COUNT, 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT after the power-up frames");
+    $display("power-up: core reset at edges 1 to 8, configuration reset at 17 to 24, no write");
+    $display("power-up: reset values read, two frames H 6 S 16 at full rate in the reset geometry");
+  endtask
+
   initial begin
     wait (setup_done);
-    core_tick(12);
-    rst_next = 1;
-    cfg_tick();
-    cfg_rst_n = 1;
-    core_tick(8);
+    if (test_name == "power_up") begin
+      power_up_core_first();
+    end else begin
+      core_tick(12);
+      rst_next = 1;
+      cfg_tick();
+      cfg_rst_n = 1;
+      core_tick(8);
+    end
     $display("test %s, clk period %0.6f ns", test_name, period_ns);
 
     case (test_name)
@@ -2175,6 +2220,7 @@ module agnel_wb_tb;
       "malformed": test_malformed();
       "bist": test_bist();
       "registers": test_registers();
+      "power_up": test_power_up();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
