@@ -23,8 +23,10 @@ those of a review of the centre tap on an inner pair's trunk net and the tap
 balance at two corners. Row 64 is a fault that flat timing found in the
 tile's timing views, and rows 65 and 66 those of a review of the trunk rule
 at the default width, the clock leaf driver copies and the via patches in
-the floorplan (a third case of that review is row 60's). Every fix is part of the Agnel-WB specification or
-interface.
+the floorplan (a third case of that review is row 60's). Rows 67 to 70 are
+the faults of a review of the configuration reset's restart of the core's
+geometry copy before the first frame start. Every fix is part of the Agnel-WB
+specification or interface.
 
 A row is covered when the run named checks the case and passes on the present
 design. The testbench runs are named by their ``+test`` argument, and the
@@ -876,3 +878,56 @@ model section lists them. A row stays open until the run named shows it.
      - The clock hook's copy lines and the sign-off's clock slew at TT.
      - Open. Not met in ``top-full-7``: every copied driver kept 3 to 25 of
        its pins.
+   * - 67
+     - Core reset first at power-up, and ``cfg_rst_n`` low before ``cfg_clk``
+       edge C0 of the domain's first reset. The upstream, seeing both resets
+       applied, offers a frame start that is accepted at the ``clk`` edge at
+       C0. The restart acts only from the next ``clk`` edge, by when a frame
+       start has been accepted, so the frame runs in GEOMETRY's power-up
+       content.
+     - serious
+     - The power-up rule is stated in edges: both resets must have ended
+       (each pin sampled high again) before the first frame start is
+       offered, and a frame start accepted at or before the ``clk`` edge at
+       C0 is named as running in the power-up content.
+     - ``+test=power_up`` (frames offered after both resets).
+     - Covered for the stated rule. A frame start at C0 is outside it and is
+       not tested.
+   * - 68
+     - A core reset alone, a GEOMETRY write whose response is taken, then a
+       configuration reset, and a frame start accepted at a ``clk`` edge
+       after C0 at which the restart discards the update. The interface did
+       not say whether the frame start is held for the update.
+     - minor
+     - The interface says that it is not held and runs in the reset
+       geometry, and lists the restart against a frame start, an update, a
+       BIST request and a march under Requests that meet. Holding
+       ``s_axis_tready`` low during the restart was not adopted, because the
+       restart resets no stream logic.
+     - None yet. No run accepts a frame start at a restart edge.
+     - Open.
+   * - 69
+     - A configuration reset alone after a core reset that dropped the rest
+       of a frame with H = 4, S = 100, and before the next frame start: the
+       next frame runs at the reset geometry (H = 6, S = 16), while one frame
+       start later the core would have kept H = 4. A passed march's DONE is
+       lost the same way. The integration notes, the register paragraph and
+       the BIST section gave a configuration reset no effect on the core.
+     - minor
+     - Each of them states the conditional effect, and the integration notes
+       ask software to write GEOMETRY again after a configuration reset and
+       to read a BIST result before one.
+     - ``+test=cfg_reset`` (mid-stream, after frame starts) and
+       ``+test=power_up``.
+     - Open for the case before a frame start, which no run applies with a
+       geometry other than the reset value.
+   * - 70
+     - Statements that could not be verified as written: the 8-cycle rule of
+       Geometry changes without the restart; "a core reset after a
+       configuration reset loads the reset value" with GEOMETRY written
+       between them; STATUS after power-up when an arbitrary clear request
+       from the unreset domain meets a dropped segment.
+     - minor
+     - Each statement now names its exception.
+     - None. The statements are documents only.
+     - Closed in the interface.

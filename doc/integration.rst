@@ -287,9 +287,9 @@ Resets
 ======
 
 Both resets are synchronous and active low, and either may be applied alone,
-in any order. One edge at low is a complete reset. At power-up both must be
-applied, in either order or together, before the upstream offers the first
-frame start. The edges seen at the ports are given in the Agnel-WB interface
+in any order. One edge at low is a complete reset. At power-up both must
+have ended, in either order or overlapping, before the upstream offers the
+first frame start. The edges seen at the ports are given in the Agnel-WB interface
 (Resets).
 
 .. list-table::
@@ -310,7 +310,12 @@ frame start. The edges seen at the ports are given in the Agnel-WB interface
      - ``cfg_clk``
      - Resets the configuration registers and the AXI4-Lite port and leaves
        the stream running. An open AXI4-Lite response is lost, so the
-       AXI4-Lite master must be reset together with it.
+       AXI4-Lite master must be reset together with it. Before the first
+       frame start after a core reset it also returns ACTIVE_GEOMETRY to the
+       reset value and clears the BIST state. Software writes GEOMETRY again
+       after a configuration reset, at least 8 ``clk`` cycles before the
+       frame start that must use it, and reads a BIST result before any
+       configuration reset.
 
 
 Scan and test mode

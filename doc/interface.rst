@@ -310,6 +310,8 @@ Registers
 The registers are 32 bits wide at byte offsets on ``cfg_clk``. Bits not named
 below read as zero and ignore writes. The registers marked core live in the
 core domain and are reset by ``rst_n``. GEOMETRY is reset by ``cfg_rst_n``.
+A configuration reset before the first frame start after a core reset also
+acts on ACTIVE_GEOMETRY and BIST_STATUS (see Configuration reset).
 The reset value of GEOMETRY is 0x0010_0006 (H = 6, S = 16).
 
 .. list-table::
@@ -495,7 +497,8 @@ read is pending, the broadcast tree is empty and every tile is idle, so the
 last windows of the previous frame must have been taken by the MAC arrays.
 
 A write whose write response is taken at least 8 ``clk`` cycles before the
-edge that accepts a frame start applies to that frame. A write whose response
+edge that accepts a frame start applies to that frame, unless a configuration
+reset discards the update first (see Configuration reset). A write whose response
 is taken after that edge applies to the next frame. In between, either frame
 may take it. A geometry update never splits a frame and never delays a
 segment that is not a frame start.
@@ -507,7 +510,8 @@ request, and one whose response was not taken makes none. A pending update is
 still applied at the next frame start while GEOMETRY reads its reset value, so
 ACTIVE_GEOMETRY then differs from GEOMETRY until software writes GEOMETRY
 again. A core reset discards a pending update and loads ACTIVE_GEOMETRY from
-GEOMETRY, so a core reset after a configuration reset loads the reset value.
+GEOMETRY, so a core reset after a configuration reset loads the reset value
+unless GEOMETRY was written in between.
 A configuration reset before the first frame start after a core reset
 discards a pending update and loads the reset value, as given under
 Configuration reset.
@@ -533,6 +537,9 @@ with DONE rising, at B+1554. The band contents are then undefined, but no band r
 frame is not affected. A start written while BUSY is 1 is ignored and gets
 OKAY. A start passed to the core while it is in reset is lost, and BUSY and
 DONE read 0. A core reset during the march ends it, and BUSY and DONE read 0.
+A configuration reset before the first frame start after a core reset does
+the same, and also clears the DONE and FAIL of a march that has ended (see
+Configuration reset).
 
 
 Special cases of the ingress
@@ -680,8 +687,8 @@ accepted a frame start since the last core reset.
   and the march logic is reset, so a running march ends and BUSY, DONE and
   FAIL read 0, even after a march that had ended. STATUS and ERROR_COUNT
   are kept, and the ingress goes on accepting segments as before. A frame
-  start accepted at one of these edges ends the restart, and its frame runs
-  in the reset geometry.
+  start accepted at one of these edges ends the restart. It is not held for
+  the discarded update, and its frame runs in the reset geometry.
 
 The AXI4-Lite master must be reset with ``cfg_rst_n``, because a response it
 waits for can be lost.
@@ -691,15 +698,18 @@ Power-up
 
 Every register starts at an arbitrary value, so until the configuration
 domain's first reset the AXI4-Lite outputs and the requests that the domain
-passes to the core are arbitrary too. Both resets must be applied before the
-upstream offers the first frame start, in either order or overlapping. After
+passes to the core are arbitrary too. Both resets must have ended, that is
+each pin must be sampled high again after it was low, before the upstream
+offers the first frame start. They may come in either order or overlap. After
 both, and with no write to GEOMETRY, GEOMETRY and ACTIVE_GEOMETRY read
-0x0010_0006, BIST_STATUS reads 0, STATUS and ERROR_COUNT read 0 unless the
-ingress has dropped a segment since the core reset, and frames run in the
-reset geometry. When the core reset ends first, the copy that it took from GEOMETRY
-is replaced by the reset value during the configuration reset, as given
-above. A frame start accepted before the configuration domain's first reset
-runs in whatever geometry GEOMETRY held at power-up, which may be illegal.
+0x0010_0006, BIST_STATUS reads 0, and frames run in the reset geometry.
+STATUS and ERROR_COUNT hold only the segments dropped since the core reset,
+and an arbitrary clear request before the configuration domain's first reset
+may have cleared those. When the core reset ends first, the copy that it took
+from GEOMETRY is replaced by the reset value during the configuration reset,
+as given above. A frame start accepted at or before the ``clk`` edge at C0 of
+the configuration domain's first reset runs in whatever geometry GEOMETRY
+held at power-up, which may be illegal.
 
 
 Requests that meet
@@ -726,6 +736,19 @@ Requests that meet
      - The order is free. Either the march runs first and the frame follows,
        or the frame runs first and the march is granted at the next frame
        boundary. No segment is lost and the march never overlaps a frame.
+   * - A configuration reset before the first frame start after a core
+       reset, and a frame start accepted at the ``clk`` edge at C0
+     - The frame start comes first. The configuration reset then leaves the
+       core alone, and the frame runs in the geometry that the copy held.
+   * - The same, with the frame start accepted at a ``clk`` edge after C0 up
+       to the one at C1
+     - The restart acts at that edge and ends after it. The frame start is
+       not held for a discarded update, and its frame runs in the reset
+       geometry.
+   * - The same, with a pending geometry update, a pending BIST request, a
+       grant or a march
+     - All are discarded at the first ``clk`` edge after C0. No march is
+       granted at an edge at which the restart acts.
    * - A geometry write and a frame start
      - As given under Geometry changes, with the window of 8 ``clk`` cycles in
        which either frame may take it.

@@ -92,7 +92,7 @@ flip-flops on a 2:1 outline, and the top is 1043.604 x 139.860 um
 Closed: the specification (`doc/spec.rst`), the port and register behaviour
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
 power workload (`doc/workload.rst`), the memory BIST (`doc/bist.rst`), the static drop record (`doc/static_ir.rst`), the
-review table (`doc/design_review.rst`, 66 rows), the reference model and the slot study,
+review table (`doc/design_review.rst`, 70 rows), the reference model and the slot study,
 the Murphi models of the band row protocol, the RTL of every unit, the
 self-checking testbench (coverage and mutants passing in the sign-off
 run), both levels from the committed files to GDS, the tile
