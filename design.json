@@ -64,7 +64,8 @@
       "+test=malformed",
       "+test=bist",
       "+test=registers",
-      "+test=power_up"
+      "+test=power_up",
+      "+test=cfg_restart"
     ]
   },
   "spec": "doc/spec.rst",

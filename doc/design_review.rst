@@ -904,8 +904,10 @@ model section lists them. A row stays open until the run named shows it.
        BIST request and a march under Requests that meet. Holding
        ``s_axis_tready`` low during the restart was not adopted, because the
        restart resets no stream logic.
-     - None yet. No run accepts a frame start at a restart edge.
-     - Open.
+     - ``+test=cfg_restart`` accepts a frame start at the ``clk`` edge at
+       C0 and at the edge after it, with an update pending.
+     - Covered. A grant at a restart edge is not reached by any run, because
+       a request on a drained block waits only about two edges.
    * - 69
      - A configuration reset alone after a core reset that dropped the rest
        of a frame with H = 4, S = 100, and before the next frame start: the
@@ -917,10 +919,11 @@ model section lists them. A row stays open until the run named shows it.
      - Each of them states the conditional effect, and the integration notes
        ask software to write GEOMETRY again after a configuration reset and
        to read a BIST result before one.
-     - ``+test=cfg_reset`` (mid-stream, after frame starts) and
-       ``+test=power_up``.
-     - Open for the case before a frame start, which no run applies with a
-       geometry other than the reset value.
+     - ``+test=cfg_reset`` (mid-stream, after frame starts),
+       ``+test=power_up`` and ``+test=cfg_restart`` (a configuration reset
+       after a core reset with H 4, S 20 pending and a march running or
+       ended, and the same after a frame start).
+     - Covered.
    * - 70
      - Statements that could not be verified as written: the 8-cycle rule of
        Geometry changes without the restart; "a core reset after a

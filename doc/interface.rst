@@ -529,7 +529,8 @@ ended. From the edge after the grant to the edge after the march ends
 (B+1555 on a drained block) ``s_axis_tready`` is low.
 
 The march runs on all eight macros at once. When it begins, DONE and FAIL are
-cleared. When it ends, DONE is 1, BUSY is 0 and FAIL holds one bit for each
+cleared, and while it runs FAIL collects the macros that have returned a wrong
+read so far. When it ends, DONE is 1, BUSY is 0 and FAIL holds one bit for each
 macro that returned a wrong read. The march lasts 1,551 ``clk`` cycles. On a
 block that has already drained it begins three ``clk`` edges after the edge B
 that takes the write response, so BUSY rises at ``clk`` edge B+1 and falls,
@@ -685,7 +686,9 @@ accepted a frame start since the last core reset.
   ``clk`` edge at C1, ACTIVE_GEOMETRY follows GEOMETRY and so takes its reset
   value, a pending geometry update and a pending BIST request are discarded,
   and the march logic is reset, so a running march ends and BUSY, DONE and
-  FAIL read 0, even after a march that had ended. STATUS and ERROR_COUNT
+  FAIL read 0, even after a march that had ended. A march stopped this way
+  ends at the first ``clk`` edge after C0, and ``s_axis_tready`` rises at
+  the second. STATUS and ERROR_COUNT
   are kept, and the ingress goes on accepting segments as before. A frame
   start accepted at one of these edges ends the restart. It is not held for
   the discarded update, and its frame runs in the reset geometry.
@@ -739,7 +742,9 @@ Requests that meet
    * - A configuration reset before the first frame start after a core
        reset, and a frame start accepted at the ``clk`` edge at C0
      - The frame start comes first. The configuration reset then leaves the
-       core alone, and the frame runs in the geometry that the copy held.
+       core alone, and the frame runs in the geometry it would have had
+       without the reset: the copy's, or a pending update's as given under
+       Geometry changes.
    * - The same, with the frame start accepted at a ``clk`` edge after C0 up
        to the one at C1
      - The restart acts at that edge and ends after it. The frame start is

@@ -204,6 +204,11 @@ module agnel_wb_tb;
   longint offer_gaps;
   longint release_takes;
 
+  // configuration restart
+  bit start_since_reset;
+  longint start_accept_cycle;
+  longint ready_low_edge;
+
   // stream stalls and frame starts held for a drain
   bit stall_watch;
   longint stall_from;
@@ -410,6 +415,7 @@ module agnel_wb_tb;
     status_early = 0;
     status_dropped = 0;
     error_count = 0;
+    start_since_reset = 0;
   endfunction
 
   function automatic string window_place(int t);
@@ -544,6 +550,7 @@ module agnel_wb_tb;
     end
     if (rst_n && cycle >= release_edge && cycle <= release_edge + 3 && s_axis_tready)
       fail($sformatf("s_axis_tready high at edge D0+%0d of a core reset", cycle - release_edge));
+    if (!s_axis_tready) ready_low_edge = cycle;
 
     // a segment offered over the whole reset must be taken at D0+4 and not before
     if (!rst_n && cycle == reset_edge) offer_gaps = 0;
@@ -598,6 +605,10 @@ module agnel_wb_tb;
         toggle_pairs++;
       end
       previous_segment = s_axis_tdata;
+      if (s_axis_tuser[6]) begin
+        start_since_reset = 1;
+        start_accept_cycle = cycle;
+      end
       ingress_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
       check_holds();
       if (measuring && accepted_total == measure_from) begin
@@ -782,6 +793,9 @@ module agnel_wb_tb;
     read_accept_segments = 0;
     offer_gaps = 0;
     release_takes = 0;
+    start_since_reset = 0;
+    start_accept_cycle = -1;
+    ready_low_edge = -1;
     response_cycle = 0;
     response_lead = 2;
     measuring = 0;
@@ -2198,6 +2212,168 @@ module agnel_wb_tb;
     $display("power-up: reset values read, two frames H 6 S 16 at full rate in the reset geometry");
   endtask
 
+  // restart of the core's copy
+  function automatic void restart_reference();
+    active_height = int'(GEOMETRY_RESET[2:0]);
+    active_width = int'(GEOMETRY_RESET[25:16]);
+    request_pending = 0;
+  endfunction
+
+  // cfg_rst_n low at length cfg_clk edges, C0 given as a clk cycle
+  task automatic reset_configuration(int length, output longint c0);
+    cfg_rst_n = 0;
+    core_tick();
+    while (!cfg_clk) core_tick();
+    c0 = cycle;
+    if (!start_since_reset) restart_reference();
+    geometry_register = GEOMETRY_RESET;
+    core_tick(2 * length - 1);
+    cfg_rst_n = 1;
+  endtask
+
+  // cfg_rst_n low at C0 alone, and a frame start accepted at clk edge C0 + offset (0 or 1)
+  task automatic restart_meets_frame(int offset, int height, int width, output longint c0);
+    while (cfg_clk) core_tick();
+    cfg_rst_n = 0;
+    if (offset == 0) send_frames(height, width, 1);
+    core_tick();
+    c0 = cycle;
+    if (!start_since_reset) restart_reference();
+    geometry_register = GEOMETRY_RESET;
+    if (offset == 1) send_frames(height, width, 1);
+    core_tick();
+    cfg_rst_n = 1;
+    core_tick();
+    if (start_accept_cycle != c0 + offset)
+      fail($sformatf("bench: frame start accepted at clk edge %0d, not at C0+%0d (%0d)", start_accept_cycle, offset,
+                     c0 + offset));
+  endtask
+
+  task automatic drop_segment(string what);
+    beat_t beat;
+    beat.data = random_segment();
+    beat.user = '0;
+    beat.last = 0;
+    beat.gap = '0;
+    tx_queue.push_back(beat);
+    wait_input(100, what);
+    core_tick(4);
+  endtask
+
+  task automatic test_cfg_restart();
+    longint c0;
+    longint first;
+    longint ready_edge;
+    logic [31:0] data;
+
+    // a: update discarded, copy reloaded
+    write_register(GEOMETRY, geometry_word(5, 10));
+    reset_core(2);
+    core_tick(8);
+    expect_register(ACTIVE_GEOMETRY, geometry_word(5, 10), 32'hFFFF_FFFF, "restart a, copy loaded by the core reset");
+    drop_segment("restart a");
+    write_register(GEOMETRY, geometry_word(4, 20));
+    expect_register(GEOMETRY, geometry_word(4, 20), 32'hFFFF_FFFF, "restart a, GEOMETRY written");
+    expect_register(ACTIVE_GEOMETRY, geometry_word(5, 10), 32'hFFFF_FFFF, "restart a, update pending");
+    expect_status("restart a, before the configuration reset");
+    reset_configuration(2, c0);
+    expect_register(GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF, "restart a, GEOMETRY after the configuration reset");
+    expect_register(ACTIVE_GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF,
+                    "restart a, ACTIVE_GEOMETRY after the configuration reset");
+    expect_status("restart a, kept over the configuration reset");
+    first = accepted_total;
+    watch_stalls(first, first + 64);
+    send_frames(6, 16, 1);
+    drain(6000, "restart a");
+    stall_watch = 0;
+    if (stall_cycles != 0)
+      fail($sformatf("restart a: the frame start was held for %0d cycles, no update should be pending", stall_cycles));
+    expect_register(ACTIVE_GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF, "restart a, after the frame");
+    $display("restart a: H 4 S 20 written after a core reset, configuration reset at clk edge %0d, a frame H 6 S 16",
+             c0);
+
+    // b: running march stopped
+    reset_core(2);
+    core_tick(8);
+    write_register(CONTROL, 32'h1);
+    wait_grant(2000, "restart b");
+    fakeregfile_fault::stick(5, "", 37, 11, 1'b1);
+    core_tick(300);
+    fakeregfile_fault::clear();
+    read_register(BIST_STATUS, data);
+    if (!data[0] || s_axis_tready)
+      fail($sformatf("restart b: no march running before the configuration reset, BIST_STATUS 0x%08h", data));
+    reset_configuration(2, c0);
+    while (cycle < c0 + 24) core_tick();
+    ready_edge = ready_low_edge - c0;
+    if (ready_edge > 3) fail($sformatf("restart b: s_axis_tready low at clk edge C0+%0d, the march ended at C0+1", ready_edge));
+    expect_register(BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "restart b, march stopped");
+    send_frames(6, 16, 1);
+    drain(6000, "restart b");
+    expect_register(BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "restart b, after the frame");
+    $display("restart b: BIST_STATUS 0x%08h in the march, configuration reset at clk edge %0d, a frame H 6 S 16", data, c0);
+    $display("restart b: s_axis_tready last low at C0+%0d", ready_edge);
+
+    // c: ended march cleared
+    reset_core(2);
+    core_tick(8);
+    fakeregfile_fault::stick(3, "", 37, 11, 1'b1);
+    write_register(CONTROL, 32'h1);
+    wait_bist_done(4000, "restart c", 1700);
+    fakeregfile_fault::clear();
+    expect_register(BIST_STATUS, 32'h0000_0802, 32'hFFFF_FFFF, "restart c, march with a fault in macro 3");
+    reset_configuration(2, c0);
+    expect_register(BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "restart c, DONE and FAIL after the configuration reset");
+    $display("restart c: configuration reset after a march that ended with FAIL 0x08");
+
+    // d: restart after a frame start
+    write_register(GEOMETRY, geometry_word(3, 2));
+    reset_core(2);
+    core_tick(8);
+    fakeregfile_fault::stick(6, "", 37, 11, 1'b1);
+    write_register(CONTROL, 32'h1);
+    wait_bist_done(4000, "restart d", 1700);
+    fakeregfile_fault::clear();
+    send_frames(3, 2, 1);
+    drain(2000, "restart d");
+    expect_register(BIST_STATUS, 32'h0000_4002, 32'hFFFF_FFFF, "restart d, march with a fault in macro 6");
+    reset_configuration(2, c0);
+    expect_register(GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF, "restart d, GEOMETRY after the configuration reset");
+    expect_register(ACTIVE_GEOMETRY, geometry_word(3, 2), 32'hFFFF_FFFF, "restart d, ACTIVE_GEOMETRY kept");
+    expect_register(BIST_STATUS, 32'h0000_4002, 32'hFFFF_FFFF, "restart d, BIST_STATUS kept");
+    send_frames(3, 2, 1);
+    drain(2000, "restart d, frame after the configuration reset");
+    expect_register(ACTIVE_GEOMETRY, geometry_word(3, 2), 32'hFFFF_FFFF, "restart d, after the frame");
+    $display("restart d: configuration reset after a march with FAIL 0x40 and a frame H 3 S 2");
+
+    // e: frame start at C0
+    write_register(GEOMETRY, geometry_word(3, 2));
+    reset_core(2);
+    core_tick(8);
+    restart_meets_frame(0, 3, 2, c0);
+    drain(2000, "restart e");
+    expect_register(GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF, "restart e, GEOMETRY");
+    expect_register(ACTIVE_GEOMETRY, geometry_word(3, 2), 32'hFFFF_FFFF, "restart e, ACTIVE_GEOMETRY");
+    $display("restart e: frame start at C0 with the copy at H 3 S 2");
+
+    // f: frame start after C0
+    write_register(GEOMETRY, geometry_word(3, 2));
+    reset_core(2);
+    core_tick(8);
+    write_register(GEOMETRY, geometry_word(4, 2));
+    core_tick(12);
+    first = accepted_total;
+    watch_stalls(first, first + 64);
+    restart_meets_frame(1, 6, 16, c0);
+    drain(6000, "restart f");
+    stall_watch = 0;
+    if (stall_cycles != 0)
+      fail($sformatf("restart f: the frame start was held for %0d cycles, the update was discarded", stall_cycles));
+    expect_register(ACTIVE_GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF, "restart f, ACTIVE_GEOMETRY");
+    expect_status("restart f");
+    $display("restart f: frame start at C0+1 with the copy at H 3 S 2 and H 4 S 2 pending");
+  endtask
+
   initial begin
     wait (setup_done);
     if (test_name == "power_up") begin
@@ -2221,6 +2397,7 @@ module agnel_wb_tb;
       "bist": test_bist();
       "registers": test_registers();
       "power_up": test_power_up();
+      "cfg_restart": test_cfg_restart();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
