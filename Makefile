@@ -21,7 +21,6 @@ CI_OUT := $(BUILD)/ci
 -include mk/levels.mk
 -include mk/signoff.mk
 -include mk/pictures.mk
--include mk/eco.mk
 -include mk/views.mk
 
 .PHONY: ci bench bench-tile bench-top mutants model-test early early-tile clean

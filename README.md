@@ -25,40 +25,37 @@ to M7): the eight tiles along the south edge, the broadcast strip above them
 and the four band macro pairs under the north edge.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS in both modes
-at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)), and did again when
-it was rebuilt on a new machine for the seventh top run. The top's seventh
-full run ([top-full-7](runs/top-full-7.rst)) is the one that `make signoff`
-rebuilds. Its flow reads the tile's timing views with their input slew
-limit, draws the clock trunk at the default width with double spacing, so
-that the global-route estimate that hold repair works on matches the
-extraction, patches the channel straps' via stacks in the floorplan, and
-copies the drivers of slow clock leaves. Its sign-off passes hold at every
-corner, the clocks (port register skew 30.9 ps, clock slew 46.8 ps), routing,
-DRC, LVS and the static drop, and fails on two items: setup by 23.2 ps at SS
-on five `cfg_clk` to `clk` bits that hold repair padded for the fast corner,
-and slew by 11 ps at one L2 data pin. An ECO round of flavour swaps
-([top-eco-8](runs/top-eco-8.rst)) brought setup to +7.1 ps on the flow's own
-extraction with no cell added and left the pin at 321.5 ps. A second round
-that buffers that net ([top-eco-9](runs/top-eco-9.rst)) stopped in its
-route of the two changed nets on an unchanged scan pin (DRT-1231), as
-`top-eco-7` did, and neither round has a sign-off.
+at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)), and did again on
+the present RTL, whose bench now also checks a power-up with the core reset
+first and a configuration reset before the first frame start
+([top-full-8](runs/top-full-8.rst)). That RTL changed the top (the
+configuration reset's restart of the core's geometry copy), and its top run
+`top-full-8`, which `make signoff` rebuilds, was stopped in detailed routing,
+so the top of the present RTL has no sign-off. The top figures below are those
+of [top-full-7](runs/top-full-7.rst), on the RTL before that change and the
+same flow. Its sign-off passes hold at every corner, the clocks (port register
+skew 30.9 ps, clock slew 46.8 ps), routing, DRC, LVS and the static drop,
+and fails on two items: setup by 23.2 ps at SS on five `cfg_clk` to `clk`
+bits that hold repair padded for the fast corner, and slew by 11 ps at one
+L2 data pin.
 
 ## Targets and results
 
 Each figure names the run that made it, and each run record names its
-commit. The bench figures come from `+test=virus`.
+commit. The bench figures come from `+test=virus`. The top's layout figures
+are those of `top-full-7`, on the RTL before commit `03a840b`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, setup at SS, TT, FF, tile | 941.176 ps, met | SIGNOFF PASS, worst +42.2 ps (SS) | [tile-full-1](runs/tile-full-1.rst) |
-| core clock, setup at SS, TT, FF, top | 941.176 ps, met | -23.2 ps at SS (5 endpoints), +127.4 at TT, +161.9 at FF; +7.1 ps at SS on the flow's extraction after [top-eco-8](runs/top-eco-8.rst) | [top-full-7](runs/top-full-7.rst) |
+| core clock, setup at SS, TT, FF, top | 941.176 ps, met | -23.2 ps at SS (5 endpoints), +127.4 at TT, +161.9 at FF | [top-full-7](runs/top-full-7.rst) |
 | hold at SS, TT, FF | met | tile +5.6 ps (FF); top +11.3 ps at SS, +23.4 at TT, +17.1 at FF | [tile-full-1](runs/tile-full-1.rst), [top-full-7](runs/top-full-7.rst) |
-| slew at SS | at most 0.32 ns | tile met; top 1 pin over, 0.331 ns (0.3215 ns after [top-eco-8](runs/top-eco-8.rst)); capacitance met; clock slew 46.8 ps at TT against 60 ps | [top-full-7](runs/top-full-7.rst) |
+| slew at SS | at most 0.32 ns | tile met; top 1 pin over, 0.331 ns; capacitance met; clock slew 46.8 ps at TT against 60 ps | [top-full-7](runs/top-full-7.rst) |
 | port register skew | within 5% of the period | tile 10.0 ps; top 30.9 ps at SS, 25.5 at TT, 30.0 at FF | [top-full-7](runs/top-full-7.rst) |
 | ingress throughput | at least 0.995 segments per cycle | 1.0000 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
 | windows per tile | at least 0.746 per cycle (lowest tile) | 0.7495 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
-| band read to slot write | at most 7 cycles | 6 cycles on every tile | `make latency` on `+test=virus`, [top-full-1](runs/top-full-1.rst) |
-| completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-full-1](runs/top-full-1.rst) |
+| band read to slot write | at most 7 cycles | 6 cycles on every tile | `make latency` on `+test=virus` of the present RTL, [top-full-8](runs/top-full-8.rst) |
+| completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-full-8](runs/top-full-8.rst) |
 | static drop, tile at virus power | 0.4% per rail (0.5% at 1.25 times) | VDD 0.346%, VSS 0.349% | [tile-full-1](runs/tile-full-1.rst) |
 | static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.864%, VSS 1.482% (3.79% and 3.68% in top-full-1) | [top-full-7](runs/top-full-7.rst) |
 | static drop summed at 1.25 times virus power | 3% per rail | VDD 2.762% (17.4 mV), VSS 2.285% (14.4 mV) | `make ir-sum`, [top-full-7](runs/top-full-7.rst) |
@@ -68,11 +65,11 @@ commit. The bench figures come from `+test=virus`.
 | SLVT share | at most 25% of cells at each level | tile 7.98%, top 8.55% (4,101 of 47,983) | [tile-full-1](runs/tile-full-1.rst), [top-full-7](runs/top-full-7.rst) |
 | tile cells | about 23,000 (limit 1.5 x 46,000) | 25,335 synthesized | [tile-full-1](runs/tile-full-1.rst) |
 | top's own cells | about 16,000 (limit 1.5 x 32,000) | 20,940 synthesized (19,716 without buffers and ties), 47,983 placed | [top-full-7](runs/top-full-7.rst) |
-| whole block | about 200,000 placed cells | 202,188 (47,983 and eight tiles of 27,971) | [top-full-7](runs/top-full-7.rst) |
+| whole block | about 200,000 placed cells | 271,751 (the top's 47,983 and eight tiles of 27,971, without fill and tap cells), 36% over the estimate | [top-full-7](runs/top-full-7.rst) |
 | row slots | 6 to 8 | 8, the only count that sustains the rate at every stripe height | [slots-study](runs/slots-study.rst) |
 | top routability | no overflow, routed clean | no overflow; routed clean after 8 passes; DRC passes, with the channel straps' via stacks patched in the floorplan | [top-full-7](runs/top-full-7.rst) |
 | scan chains flush | every chain | tile 4 chains, top 37 chains (32 through the tiles) | `make scan-shift-tile scan-shift-top`, [top-full-7](runs/top-full-7.rst) |
-| control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck` |
+| control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck`, [top-full-8](runs/top-full-8.rst) |
 
 ## RTL freeze and outlines
 
@@ -81,7 +78,11 @@ runs called for (the ingress registers that load through their D pins). A
 later change of the RTL needs a reason from a report, a review or a failing
 test. One has followed: the per-pair reset and geometry copies are kept
 registers (commit `ec4e433`), because synthesis had merged them into the
-sequencer's and flat timing missed the tile's `stripe_height` by 85.0 ps. The outlines are frozen with it: the tile is 124.740 x 62.370 um
+sequencer's and flat timing missed the tile's `stripe_height` by 85.0 ps.
+The second is the configuration reset's restart of the core's geometry copy
+before the first frame start (commit `03a840b`), because a power-up with the
+core reset first left the copy with GEOMETRY's power-up content
+(`+test=power_up` failed on the RTL before it). The outlines are frozen with it: the tile is 124.740 x 62.370 um
 (7,780.0 um2), from 58% utilization of its synthesized area with scan
 flip-flops on a 2:1 outline, and the top is 1043.604 x 139.860 um
 (145,958.5 um2), set by the tile row and the strip and macro row heights
@@ -103,25 +104,24 @@ timing across the hierarchy. Each own check fails on a bad input in
 `tests/cases` (`make checks-faults`, which CI runs, `make sims-faults`,
 `make levels-faults` and `make ir-map-faults`).
 
-Open, each in `signoff/pending` with its figure: the top's setup at SS on
-five `cfg_clk` to `clk` bits and its slew at one pin in `top-full-7`, the
-slew pin in `top-eco-8`, and flat timing, which on `top-full-7` misses
+Open, each in `signoff/pending` with its figure: the top's sign-off on the
+present RTL, which `top-full-8` has not reached; the top's setup at SS on
+five `cfg_clk` to `clk` bits and its slew at one pin in the functional and
+shift modes in `top-full-7`; and flat timing, which on `top-full-7` misses
 setup at SS by 41.3 ps from `win0_ready` into tile 0's output register
 (review row 33) besides the sign-off's two items, and passes at TT and FF
 in both modes.
 
 Known to be open beyond those rows:
 
-- The ECO rounds. `make flow-agnel_wb-eco` (`signoff/agnel_wb_eco.toml`,
-  [top-eco-8](runs/top-eco-8.rst)) swaps cells on setup paths and the
-  drivers of slow pins for their faster flavour, keeping hold at every
-  corner. `make flow-agnel_wb-eco2` (`signoff/agnel_wb_eco2.toml`) then
-  buffers the net whose far pin is still over the slew limit and routes
-  only the changed nets; its route has not finished (DRT-1231 on an
-  unchanged scan pin, [top-eco-9](runs/top-eco-9.rst)). The make variable `TOP_ECO` names the round whose
-  database `make signoff`, the own checks and the views read; it is
-  empty, so they read the flow's final database, until a round's sign-off
-  has passed.
+- The ECO rounds are not part of the build. Their scripts (`mk/eco.mk`,
+  `flow/agnel_wb/eco.tcl`, `eco2.tcl`, `eco_session.tcl`, `eco_route.tcl`
+  and `signoff/agnel_wb_eco.toml`, `agnel_wb_eco2.toml`) ran on the
+  database of `top-full-7` at commit `da7a51a`, where the Makefile
+  included `mk/eco.mk` ([top-eco-8](runs/top-eco-8.rst),
+  [top-eco-9](runs/top-eco-9.rst)). Neither round reached a sign-off. The
+  make variable `TOP_ECO` stays empty, so `make signoff`, the own checks and
+  the views read the flow's final database.
 - The `cfg_clk` root chain of BUFx4 cells matches the core's latency at SS
   but ends about 50 ps ahead of it at FF, so hold repair pads the crossings
   into `clk`, which then cost setup at SS (review row 61). A root run of
@@ -140,6 +140,12 @@ Known to be open beyond those rows:
   `top-eco-4`, whose database the flow no longer builds, where they have not
   been brought up to `top-full-7`.
 - The routed picture above is that of `top-eco-2`.
+- At power-up both resets must have ended before the first frame start is
+  offered (interface, Power-up). A frame start accepted at or before the
+  `clk` edge at C0 of the configuration domain's first reset still runs in
+  GEOMETRY's power-up content (review row 67).
+- The simulation-only flag that arms the bookkeeping and credit assertions is
+  written out in both `wb_bookkeep` and `wb_read_seq`.
 
 ## Tools
 
@@ -165,8 +171,6 @@ level.
 | `make signoff` | both levels from the committed files to GDS, `signoff run` on each, then every own check |
 | `make flow-wb_tile-final top-tile-views` | the tile to GDS and its views (LEF, Liberty per corner, GDS) |
 | `make flow-agnel_wb-final` | the top to GDS on the tile's views with their input slew limit |
-| `make flow-agnel_wb-eco signoff-top-eco` | the flavour swap round on the routed top, and its own sign-off |
-| `make flow-agnel_wb-eco2 signoff-top-eco2` | the buffer round on the first round's top, and its own sign-off |
 | `make latency check-tile-targets check-top-targets` | latencies on the virus run, outline, channels, SLVT share |
 | `make scan-shift-tile scan-shift-top reset-xcheck` | scan shift through every chain (the top's final netlist, or `SCAN_TOP_NETLIST`), the four-state reset check |
 | `make flat-timing ir-sum` | flat timing in every mode and corner, the drop summed over the levels |
@@ -178,10 +182,11 @@ level.
 Every flow stage keeps a database and a stamp of its inputs' content, so a
 changed input redoes only its stage and those after it. Build output goes to
 `build/`, which may be a link to a cache folder. From an empty build folder
-the tile's flow takes about 45 minutes on eight threads and the top's about
-2 h 45 min, 1 h 5 min of it in detailed routing (`top-full-7`), and each
-level's sign-off about 12 and 30 minutes. The flavour swap round takes
-about 14 minutes on eight threads (`top-eco-8`).
+the tile's flow takes 45 minutes to 1 h 51 min on eight threads (1 h 22 min
+of detailed routing in `top-full-8`) and the top's about 2 h 45 min, 1 h 5
+min of it in detailed routing (`top-full-7`; the detailed route of
+`top-full-8` was still in its second pass after two hours), and each level's
+sign-off about 12 to 22 and 30 minutes.
 
 ## Repository
 
