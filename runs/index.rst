@@ -39,7 +39,7 @@ at the last iteration seen.
  top-full-7               sign-off         -23.2     -49.3    +11.3 (SS) 0          0      47,983 placed cells; 1 slew pin
  top-eco-8                ECO, flow report +7.1      0        +11.3 (SS) n/a        n/a    11 cells swapped; sign-off stopped
  top-eco-9                detailed route   n/a       n/a      n/a        n/a        141    1 buffer; DRT-1231, not finished
- top-full-8               detailed route   -0.2      n/a      +11.6      0          13,101 47,261 cells at global route; stopped
+ top-full-8               detailed route   -0.2      n/a      +11.6      0          2,010  47,261 cells at global route; stopped
 ========================= ================ ========= ======== ========== ========== ====== =================================
 
 Records

@@ -43,12 +43,12 @@ Flow
  setup after the GRT repair      +0.4 ps                      -0.2 ps (1 endpoint)
  hold after the GRT repair       +25.0 ps                     +11.6 ps
  cells after the GRT repair      47,983                       47,261
- detailed route                  clean, 8 passes, 1 h 5 min   stopped in pass 2
+ detailed route                  clean, 8 passes, 1 h 5 min   stopped in pass 3 (2,010)
 =============================== ============================ ============================
 
 The stages took 4 min to the end of the floorplan, 59 min for placement,
 26 min for the tree and 31 min for the global route. The detailed route
-started at 15:11 and was stopped after about two hours.
+ran for 1 h 54 min before it was stopped.
 The tree stage's hold repair stopped short of its 25 ps margin on the
 ``cfg_clk`` to ``clk`` request receivers (``u_ingress.status_clear_seen``,
 at -93.5 ps before repair), as in ``top-full-7``, where the ``cfg_clk``
@@ -62,13 +62,16 @@ incremental route, reads a worse picture than the repair's figures::
     Endpoint: u_ingress.head_data[361]$_DFFE_PP_
     place20763/A                          320.00  441.11 -121.11 (VIOLATED)
 
-The first detailed routing pass took 37 min and left 19,246 markers::
+The first detailed routing pass took 37 min and left 19,246 markers, and
+the second 53 min and 3,028::
 
     [INFO DRT-0199]   Number of violations = 19246.
+    [INFO DRT-0199]   Number of violations = 3028.
 
-The second pass had run for over 21 min, at 40% with 13,101 markers, when
-the run was stopped. The stage databases through the global route are kept
-in the build folder, and the next run starts at detailed routing.
+The third pass was at 90% with 2,010 markers after 16 min when the run was
+stopped, so the route was converging but not finished. The stage databases
+through the global route are kept in the build folder, and the next run
+starts at detailed routing.
 
 What follows
 ------------

@@ -185,7 +185,7 @@ changed input redoes only its stage and those after it. Build output goes to
 the tile's flow takes 45 minutes to 1 h 51 min on eight threads (1 h 22 min
 of detailed routing in `top-full-8`) and the top's about 2 h 45 min, 1 h 5
 min of it in detailed routing (`top-full-7`; the detailed route of
-`top-full-8` was still in its second pass after two hours), and each level's
+`top-full-8` was in its third pass, with 2,010 markers, after 1 h 54 min), and each level's
 sign-off about 12 to 22 and 30 minutes.
 
 ## Repository
