@@ -1,6 +1,8 @@
 # global route, detailed route, fill and GDS of design $(1); needs mk/flow.mk
 define flow_route
 $(1)_ROUTE_INPUTS := $$($(1)_FLOW_DIR)/config.mk $$(wildcard $$(addprefix $$($(1)_FLOW_DIR)/,route.mk layer_rc.tcl))
+$(1)_ROUTE_CORES ?= $(FLOW_CORES)
+$(1)_ROUTE_CPUS ?= $(FLOW_CPUS)
 
 .PHONY: flow-$(1)-grt flow-$(1)-route flow-$(1)-final
 .PHONY: flow-$(1)-cts-report flow-$(1)-grt-report flow-$(1)-route-report flow-$(1)-route-picture
@@ -11,8 +13,8 @@ flow-$(1)-grt: flow-$(1)-cts
 		$$(call flow_orfs,$(1)) do-grt
 
 flow-$(1)-route: flow-$(1)-grt
-	@$$(call flow_stage,$(1),route,$(FLOW_STAMPS)/$(1).grt.done,$$($(1)_ROUTE_INPUTS),$$($(1)_SETTINGS)) \
-		$$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$$(call flow_stage,$(1),route,$(FLOW_STAMPS)/$(1).grt.done,$$($(1)_ROUTE_INPUTS),$(FLOW_DONT_USE) $(FLOW_HOME) $$($(1)_ROUTE_CORES)) \
+		$$(call flow_orfs,$(1),$$($(1)_ROUTE_CPUS),$$($(1)_ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 flow-$(1)-final: flow-$(1)-route
 	@$$(call flow_stage,$(1),final,$(FLOW_STAMPS)/$(1).route.done,$$($(1)_ROUTE_INPUTS),$$($(1)_SETTINGS)) \
@@ -54,6 +56,11 @@ endef
 flow_stage_report = set -o pipefail; $(call flow_orfs,$(1)) REPORT_SDC=$(FLOW_ROOT)/flow/$(1)/func.sdc \
 	REPORT_ODB=$(2) REPORT_PARASITICS=$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl \
 	RUN_LOG_NAME_STEM=$(4) run 2>&1 | grep -v 'STA-1111\|STA-1212' > $(FLOW_BUILD)/$(1).report_$(5).log
+
+# The top's detailed route is the longest stage of the build and runs alone, so it takes fourteen
+# threads. Like every stage, it repeats exactly only at its own thread count.
+agnel_wb_ROUTE_CORES ?= 14
+agnel_wb_ROUTE_CPUS ?= 0-13
 
 $(eval $(call flow_route,wb_tile))
 $(eval $(call flow_route,agnel_wb))
