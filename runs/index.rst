@@ -40,6 +40,7 @@ at the last iteration seen.
  top-eco-8                ECO, flow report +7.1      0        +11.3 (SS) n/a        n/a    11 cells swapped; sign-off stopped
  top-eco-9                detailed route   n/a       n/a      n/a        n/a        141    1 buffer; DRT-1231, not finished
  top-full-8               detailed route   -0.2      n/a      +11.6      0          2,010  47,261 cells at global route; stopped
+ top-full-9               sign-off         -12.3     -32.5    +5.4 (SS)  0          0      47,261 placed cells; 3 slew pins
 ========================= ================ ========= ======== ========== ========== ====== =================================
 
 Records
@@ -74,3 +75,4 @@ Records
 - `top-eco-8 <top-eco-8.rst>`_
 - `top-eco-9 <top-eco-9.rst>`_
 - `top-full-8 <top-full-8.rst>`_
+- `top-full-9 <top-full-9.rst>`_

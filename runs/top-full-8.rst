@@ -70,8 +70,8 @@ the second 53 min and 3,028::
 
 The third pass was at 90% with 2,010 markers after 16 min when the run was
 stopped, so the route was converging but not finished. The stage databases
-through the global route are kept in the build folder, and the next run
-starts at detailed routing.
+did not survive the machine, and ``top-full-9`` built the top again from
+the committed files.
 
 What follows
 ------------
