@@ -167,10 +167,11 @@ reset is lost and that a core reset aborts a running march. In run top-full-1
 the ``+test=bist`` run passed on the final netlist from every start (seed 1,
 2 and 3 and all ones), as it did on the synthesized netlist, and so did the
 other seven runs. The ``+test=cfg_reset`` run also completes a march on both
-netlists. The ``+test=cfg_restart`` run shows on the RTL that a configuration
-reset before the first frame start after a core reset stops a running march
-and clears an ended march's DONE and FAIL, and that after a frame start it
-keeps them. It has not yet run on the top's netlists.
+netlists. The ``+test=cfg_restart`` run shows that a configuration reset before the
+first frame start after a core reset stops a running march and clears an
+ended march's DONE and FAIL, and that after a frame start it keeps them. It
+passes on the RTL and, in run top-full-9, on the top's synthesized and
+final netlists from every start.
 
 Every march of the table ran all twelve elements. The stuck bit is found by
 the first read of word 37 in element 1. The coupling cases need the

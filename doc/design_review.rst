@@ -854,7 +854,9 @@ model section lists them. A row stays open until the run named shows it.
        inputs meet setup by at least 128.9 ps flat. ``top-full-7`` reads
        the limit views in the main flow, which ``make signoff`` rebuilds, and
        its sign-off meets slew at every tile input; its one slew pin is an
-       L2 data input. Flat timing has not been run on it.
+       L2 data input. In ``top-full-9`` the sign-off and flat timing meet
+       slew at every tile input, and tile 0's row inputs miss setup flat
+       by 58.2 ps.
    * - 65
      - The leaf copies are made after the global route that the second
        balance reads. The three nets that a copy changes (the input net's

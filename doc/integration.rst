@@ -12,14 +12,13 @@ specified in the Agnel-WB interface, and the derivations are in the Agnel-WB
 specification.
 
 **The block is not signed off.** The tile passes its sign-off (run
-tile-full-1). The top's seventh full run (top-full-7) is the database that
-the flow now builds. Its sign-off passes hold at every corner, the clocks,
-routing, DRC, LVS and the static drop, and fails on setup by 23.2 ps at SS on
-five ``cfg_clk`` to ``clk`` bits and on slew at one L2 data pin (0.331 ns).
-An ECO round of flavour swaps (top-eco-8) meets setup on the flow's own
-extraction and leaves the pin at 0.3215 ns, and has no sign-off yet. Tables
-below that name top-eco-4 give figures of that earlier database, which the
-flow no longer builds. Every figure below names the run that made it.
+tile-full-1, repeated on the present RTL in top-full-9). The top's ninth
+full run (top-full-9) is the database that the flow now builds. Its sign-off
+passes hold at every corner, the clocks, routing, DRC, LVS and the static
+drop, and fails on setup by 12.3 ps at SS on six endpoints and on slew at
+one pin in the broadcast strip (0.358 ns at SS). Tables below that name
+top-eco-4 give figures of that earlier database, which the flow no longer
+builds. Every figure below names the run that made it.
 
 
 Placement

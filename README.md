@@ -25,51 +25,45 @@ to M7): the eight tiles along the south edge, the broadcast strip above them
 and the four band macro pairs under the north edge.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS in both modes
-at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)), and did again on
-the present RTL, whose bench now also checks a power-up with the core reset
-first and a configuration reset before the first frame start
-([top-full-8](runs/top-full-8.rst)). That RTL changed the top (the
-configuration reset's restart of the core's geometry copy), and its top run
-`top-full-8`, which `make signoff` rebuilds, was stopped in detailed routing,
-so the top of the present RTL has no sign-off. The top figures below are those
-of [top-full-7](runs/top-full-7.rst), on the RTL before that change and the
-same flow. Its sign-off passes hold at every corner, the clocks (port register
-skew 30.9 ps, clock slew 46.8 ps), routing, DRC, LVS and the static drop,
-and fails on two items: setup by 23.2 ps at SS on five `cfg_clk` to `clk`
-bits that hold repair padded for the fast corner, and slew by 11 ps at one
-L2 data pin.
+at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)), and did again with
+the same figures on the present RTL ([top-full-9](runs/top-full-9.rst)).
+The top of the present RTL, `top-full-9`, which `make signoff` rebuilds,
+gives SIGNOFF FAIL. Its sign-off passes hold at every corner, the clocks
+(port register skew 47.0 ps, clock slew 52.9 ps), routing, DRC, LVS, the
+static drop and the gate-level runs, and fails on two items: setup by
+12.3 ps at SS on six endpoints, and slew at one pin in the strip (0.358 ns
+at SS, 0.342 at TT and 0.336 at FF), with two more pins at SS.
 
 ## Targets and results
 
 Each figure names the run that made it, and each run record names its
-commit. The bench figures come from `+test=virus`. The top's layout figures
-are those of `top-full-7`, on the RTL before commit `03a840b`.
+commit. The bench figures come from `+test=virus`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, setup at SS, TT, FF, tile | 941.176 ps, met | SIGNOFF PASS, worst +42.2 ps (SS) | [tile-full-1](runs/tile-full-1.rst) |
-| core clock, setup at SS, TT, FF, top | 941.176 ps, met | -23.2 ps at SS (5 endpoints), +127.4 at TT, +161.9 at FF | [top-full-7](runs/top-full-7.rst) |
-| hold at SS, TT, FF | met | tile +5.6 ps (FF); top +11.3 ps at SS, +23.4 at TT, +17.1 at FF | [tile-full-1](runs/tile-full-1.rst), [top-full-7](runs/top-full-7.rst) |
-| slew at SS | at most 0.32 ns | tile met; top 1 pin over, 0.331 ns; capacitance met; clock slew 46.8 ps at TT against 60 ps | [top-full-7](runs/top-full-7.rst) |
-| port register skew | within 5% of the period | tile 10.0 ps; top 30.9 ps at SS, 25.5 at TT, 30.0 at FF | [top-full-7](runs/top-full-7.rst) |
+| core clock, setup at SS, TT, FF, top | 941.176 ps, met | -12.3 ps at SS (6 endpoints), +117.8 at TT, +155.3 at FF | [top-full-9](runs/top-full-9.rst) |
+| hold at SS, TT, FF | met | tile +5.6 ps (FF); top +5.4 ps at SS, +28.4 at TT, +6.4 at FF | [tile-full-1](runs/tile-full-1.rst), [top-full-9](runs/top-full-9.rst) |
+| slew | at most 0.32 ns | tile met; top 3 pins over at SS (worst 0.358 ns), 1 at TT (0.342) and FF (0.336); capacitance met; clock slew 52.9 ps at TT against 60 ps | [top-full-9](runs/top-full-9.rst) |
+| port register skew | within 5% of the period | tile 10.0 ps; top 47.0 ps at SS, 40.1 at TT, 36.0 at FF | [top-full-9](runs/top-full-9.rst) |
 | ingress throughput | at least 0.995 segments per cycle | 1.0000 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
 | windows per tile | at least 0.746 per cycle (lowest tile) | 0.7495 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
-| band read to slot write | at most 7 cycles | 6 cycles on every tile | `make latency` on `+test=virus` of the present RTL, [top-full-8](runs/top-full-8.rst) |
-| completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-full-8](runs/top-full-8.rst) |
+| band read to slot write | at most 7 cycles | 6 cycles on every tile | `make latency` on `+test=virus`, [top-full-9](runs/top-full-9.rst) |
+| completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-full-9](runs/top-full-9.rst) |
 | static drop, tile at virus power | 0.4% per rail (0.5% at 1.25 times) | VDD 0.346%, VSS 0.349% | [tile-full-1](runs/tile-full-1.rst) |
-| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.864%, VSS 1.482% (3.79% and 3.68% in top-full-1) | [top-full-7](runs/top-full-7.rst) |
-| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.762% (17.4 mV), VSS 2.285% (14.4 mV) | `make ir-sum`, [top-full-7](runs/top-full-7.rst) |
+| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.849%, VSS 1.486% (3.79% and 3.68% in top-full-1) | [top-full-9](runs/top-full-9.rst) |
+| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.743% (17.3 mV), VSS 2.290% (14.4 mV) | `make ir-sum`, [top-full-9](runs/top-full-9.rst) |
 | tile utilization | 58% | 58.20% placed, 63.61% routed | [tile-full-1](runs/tile-full-1.rst) |
 | tile outline | 2:1, long edges north and south | 124.74 x 62.37 um, 2.0000 | [tile-full-1](runs/tile-full-1.rst) |
-| channels between tiles | at most 10 um, plain | 5.292 um, no cell | `make check-top-targets`, [top-full-7](runs/top-full-7.rst) |
-| SLVT share | at most 25% of cells at each level | tile 7.98%, top 8.55% (4,101 of 47,983) | [tile-full-1](runs/tile-full-1.rst), [top-full-7](runs/top-full-7.rst) |
+| channels between tiles | at most 10 um, plain | 5.292 um, no cell | `make check-top-targets`, [top-full-9](runs/top-full-9.rst) |
+| SLVT share | at most 25% of cells at each level | tile 7.98%, top 8.61% (4,071 of 47,261) | [tile-full-1](runs/tile-full-1.rst), [top-full-9](runs/top-full-9.rst) |
 | tile cells | about 23,000 (limit 1.5 x 46,000) | 25,335 synthesized | [tile-full-1](runs/tile-full-1.rst) |
-| top's own cells | about 16,000 (limit 1.5 x 32,000) | 20,940 synthesized (19,716 without buffers and ties), 47,983 placed | [top-full-7](runs/top-full-7.rst) |
-| whole block | about 200,000 placed cells | 271,751 (the top's 47,983 and eight tiles of 27,971, without fill and tap cells), 36% over the estimate | [top-full-7](runs/top-full-7.rst) |
+| top's own cells | about 16,000 (limit 1.5 x 32,000) | 20,990 synthesized (19,745 without buffers and ties), 47,261 placed | [top-full-9](runs/top-full-9.rst) |
+| whole block | about 200,000 placed cells | 271,029 (the top's 47,261 and eight tiles of 27,971, without fill and tap cells), 36% over the estimate | [top-full-9](runs/top-full-9.rst) |
 | row slots | 6 to 8 | 8, the only count that sustains the rate at every stripe height | [slots-study](runs/slots-study.rst) |
-| top routability | no overflow, routed clean | no overflow; routed clean after 8 passes; DRC passes, with the channel straps' via stacks patched in the floorplan | [top-full-7](runs/top-full-7.rst) |
-| scan chains flush | every chain | tile 4 chains, top 37 chains (32 through the tiles) | `make scan-shift-tile scan-shift-top`, [top-full-7](runs/top-full-7.rst) |
-| control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck`, [top-full-8](runs/top-full-8.rst) |
+| top routability | no overflow, routed clean | no overflow; routed clean after 8 passes; DRC passes, with the channel straps' via stacks patched in the floorplan | [top-full-9](runs/top-full-9.rst) |
+| scan chains flush | every chain | tile 4 chains, top 37 chains (32 through the tiles) | `make scan-shift-tile scan-shift-top`, [top-full-9](runs/top-full-9.rst) |
+| control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck`, [top-full-9](runs/top-full-9.rst) |
 
 ## RTL freeze and outlines
 
@@ -104,13 +98,15 @@ timing across the hierarchy. Each own check fails on a bad input in
 `tests/cases` (`make checks-faults`, which CI runs, `make sims-faults`,
 `make levels-faults` and `make ir-map-faults`).
 
-Open, each in `signoff/pending` with its figure: the top's sign-off on the
-present RTL, which `top-full-8` has not reached; the top's setup at SS on
-five `cfg_clk` to `clk` bits and its slew at one pin in the functional and
-shift modes in `top-full-7`; and flat timing, which on `top-full-7` misses
-setup at SS by 41.3 ps from `win0_ready` into tile 0's output register
-(review row 33) besides the sign-off's two items, and passes at TT and FF
-in both modes.
+Open, each in `signoff/pending` with its figure: the top's setup at SS on
+six endpoints (-12.3 ps at worst, a stream data bit behind six hold
+buffers) and its slew at one pin in the strip in both modes at
+every corner (three pins at SS), in `top-full-9`; and flat timing, which on
+`top-full-9` fails on the same slew pins in every session and, in the
+functional mode at SS, misses setup by 58.2 ps from the L2 register of pair
+0 into tile 0's row inputs and by 45.3 ps from `win0_ready` into tile 0's
+output register (review row 33). Flat setup passes at TT and FF, and flat
+hold in every session.
 
 Known to be open beyond those rows:
 
@@ -133,12 +129,12 @@ Known to be open beyond those rows:
 - The tile's own hot spots (0.349% of drop) sit on leaf buffers of its
   register tree. Padding them by two sites left the drop at 0.351% and broke
   the tile's slew limit, so it was taken out ([tile-pad-1](runs/tile-pad-1.rst)).
-- Review row 33 (`win<k>_ready` into the tiles' output registers, -42.1 ps
-  flat in `top-full-6`), row 37 (the tile's scan budget) and the rows that
+- Review row 33 (`win<k>_ready` into the tiles' output registers, -45.3 ps
+  flat in `top-full-9`), row 37 (the tile's scan budget) and the rows that
   wait for the top's sign-off.
 - The integration notes and the static drop record give the figures of
-  `top-eco-4`, whose database the flow no longer builds, where they have not
-  been brought up to `top-full-7`.
+  `top-eco-4` and `top-full-7`, whose databases the flow no longer builds,
+  where they have not been brought up to `top-full-9`.
 - The routed picture above is that of `top-eco-2`.
 - At power-up both resets must have ended before the first frame start is
   offered (interface, Power-up). A frame start accepted at or before the
@@ -182,11 +178,11 @@ level.
 Every flow stage keeps a database and a stamp of its inputs' content, so a
 changed input redoes only its stage and those after it. Build output goes to
 `build/`, which may be a link to a cache folder. From an empty build folder
-the tile's flow takes 45 minutes to 1 h 51 min on eight threads (1 h 22 min
-of detailed routing in `top-full-8`) and the top's about 2 h 45 min, 1 h 5
-min of it in detailed routing (`top-full-7`; the detailed route of
-`top-full-8` was in its third pass, with 2,010 markers, after 1 h 54 min), and each level's
-sign-off about 12 to 22 and 30 minutes.
+the tile's flow takes about 1 h 7 min on eight threads with its views (43
+min of detailed routing), and the top's 2 h 48 min, 55 min of it in
+detailed routing on fourteen threads (`top-full-9`, on a machine with no
+other jobs; with bench jobs beside it, `top-full-8` took twice as long in
+its first passes). Each level's sign-off takes about 16 and 38 minutes.
 
 ## Repository
 
