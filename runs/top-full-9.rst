@@ -86,7 +86,13 @@ three cores)::
     PASS  drc          3 of 3 items passed, 2293 s
     SIGNOFF FAIL agnel_wb (not signed off): 27 passed; failed: electrical; open: slack, record; not applicable: frozen, antenna, rebuilt, faults
 
-(the shift mode repeats the slew lines). The gate-level runs, which include
+(the shift mode repeats the slew lines). With the pending rows brought up to
+these figures (commit ``700fc24``), a second full run on the same database
+(``-j 8``, 55 min) gives the same items and::
+
+    SIGNOFF OPEN agnel_wb (not signed off): 27 passed; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The gate-level runs, which include
 ``+test=power_up`` and ``+test=cfg_restart``, pass on the top's netlist, and
 so do the bench, coverage, mutants, equivalence, crossings, clocks, DRC, LVS
 and the static drop:

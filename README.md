@@ -180,9 +180,9 @@ changed input redoes only its stage and those after it. Build output goes to
 `build/`, which may be a link to a cache folder. From an empty build folder
 the tile's flow takes about 1 h 7 min on eight threads with its views (43
 min of detailed routing), and the top's 2 h 48 min, 55 min of it in
-detailed routing on fourteen threads (`top-full-9`, on a machine with no
-other jobs; with bench jobs beside it, `top-full-8` took twice as long in
-its first passes). Each level's sign-off takes about 16 and 38 minutes.
+detailed routing on fourteen threads (`top-full-9`). Other jobs on the
+machine lengthen both. Each level's sign-off takes about 16 and 38
+minutes.
 
 ## Repository
 
