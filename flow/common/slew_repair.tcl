@@ -1,8 +1,8 @@
 # Slew and capacitance after the stage's timing repair
 #
 # The stage repairs slew ahead of its timing repair, whose resized loads and new buffers then leave
-# some nets over the limit, and no later stage repairs slew. One such net, a BUFx16f fed over 137 um
-# by a BUFx6f in the strip, read 441 ps here and 358 ps after routing. These nets get the margin
+# some nets over the limit, and no later stage repairs slew. One such net of the top, a BUFx16f fed
+# over 137 um by a BUFx6f in the strip, read 441 ps here and 358 ps after routing. These nets get the margin
 # of the tree stage's repair on global-route parasitics. The new buffers speed up some short paths,
 # so hold is repaired again to the flow's margin, and the changed nets are routed again.
 log_cmd estimate_parasitics -global_routing
