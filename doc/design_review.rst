@@ -25,7 +25,8 @@ tile's timing views, and rows 65 and 66 those of a review of the trunk rule
 at the default width, the clock leaf driver copies and the via patches in
 the floorplan (a third case of that review is row 60's). Rows 67 to 70 are
 the faults of a review of the configuration reset's restart of the core's
-geometry copy before the first frame start. Every fix is part of the Agnel-WB
+geometry copy before the first frame start, and rows 71 and 72 faults that
+flat timing and the sign-off's slew items found in ``top-full-9``. Every fix is part of the Agnel-WB
 specification or interface.
 
 A row is covered when the run named checks the case and passes on the present
@@ -843,7 +844,11 @@ model section lists them. A row stays open until the run named shows it.
        views from its start and takes the long hops to the tiles on the
        upper layers. A sixth round that routed the same nets again on M5
        to M7 with no cell changed made them longer and left 30% of their
-       wire on M4 (``top-eco-6``).
+       wire on M4 (``top-eco-6``). The views are now written with each
+       input at its slew budget for setup (the cells' 0.32 ns on the rows,
+       specification, Timing budgets), so the top's repair and sign-off see
+       the slower cell behind a row pin, 62 ps more at 0.32 ns than at an
+       ideal edge. The derates are still left out of the view's values.
      - The top's sign-off (electrical, slew) and flat timing on the next
        full run.
      - Open. The sign-off of ``top-eco-4`` reports the 1,808 pins, and
@@ -936,3 +941,36 @@ model section lists them. A row stays open until the run named shows it.
      - Each statement now names its exception.
      - None. The statements are documents only.
      - Closed in the interface.
+   * - 71
+     - Tile 0's row inputs miss setup flat by 58.2 ps in ``top-full-9``
+       while the top's sign-off passes them. Each row bit crosses four BUFx2
+       hold buffers inside the tile (1,769 behind row inputs, of 2,513):
+       the rows' minimum input delay of 25 ps counts from a reference
+       register that the row registers follow by about 42 ps on the tile's
+       tree, so the tile pads every row by about 40 ps at FF, which costs
+       over 100 ps at SS on the strip's long rows. The view, at an ideal
+       input slew, showed the padded path 55 ps shorter than flat timing.
+     - serious
+     - The rows take a minimum input delay of 80 ps in both modes, so the
+       tile pads none of them, and the top pads only the rows that reach the
+       north edge sooner, against the view. The view takes the rows' setup
+       at 0.32 ns (row 64).
+     - Flat timing at SS on the next full run of both levels, and the
+       tile's hold in the shift mode.
+     - Open until the sign-off and flat timing of ``top-full-10``. In
+       ``tile-full-3`` no hold buffer stands behind a row input and the
+       tile's hold is met in both modes.
+   * - 72
+     - The global route stage repairs slew ahead of its timing repair, whose
+       resized loads and hold buffers leave nets over the limit, and no
+       later stage repairs slew. In ``top-full-9`` a BUFx16f fed over 137 um
+       by a BUFx6f read 441 ps at global route and 0.358 ns at sign-off, and
+       ``tile-full-2`` left 42 scan enable pins at 0.344 ns.
+     - serious
+     - Both levels repair slew and capacitance again at the end of the
+       global route stage with the tree stage's doubled margin, then hold,
+       and route the changed nets again.
+     - The sign-off's slew items on the next full run of both levels.
+     - Open. ``tile-full-3`` meets slew at SS and TT, and 28 loads of one
+       net are 4 ps over at FF, which the repair on global-route parasitics
+       did not see.
