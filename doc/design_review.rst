@@ -844,11 +844,11 @@ model section lists them. A row stays open until the run named shows it.
        views from its start and takes the long hops to the tiles on the
        upper layers. A sixth round that routed the same nets again on M5
        to M7 with no cell changed made them longer and left 30% of their
-       wire on M4 (``top-eco-6``). The views are now written with each
-       input at its slew budget for setup (the cells' 0.32 ns on the rows,
-       specification, Timing budgets), so the top's repair and sign-off see
-       the slower cell behind a row pin, 62 ps more at 0.32 ns than at an
-       ideal edge. The derates are still left out of the view's values.
+       wire on M4 (``top-eco-6``). Views written with each input at a slew
+       budget for setup (the cells' 0.32 ns on the rows, 80 ps on
+       ``win_ready``) and held to it as the pins' limit show the cell behind
+       a row pin 62 ps slower than at an ideal edge; they were tried in
+       ``top-full-10`` (commit ``95a4682``) and are not in the flow.
      - The top's sign-off (electrical, slew) and flat timing on the next
        full run.
      - Open. The sign-off of ``top-eco-4`` reports the 1,808 pins, and
@@ -861,7 +861,9 @@ model section lists them. A row stays open until the run named shows it.
        its sign-off meets slew at every tile input; its one slew pin is an
        L2 data input. In ``top-full-9`` the sign-off and flat timing meet
        slew at every tile input, and tile 0's row inputs miss setup flat
-       by 58.2 ps.
+       by 58.2 ps. ``top-full-10``, with the budgeted views and the tile's
+       row padding removed, met them flat by 151.1 ps and was not kept
+       (row 71).
    * - 65
      - The leaf copies are made after the global route that the second
        balance reads. The three nets that a copy changes (the input net's
@@ -954,12 +956,16 @@ model section lists them. A row stays open until the run named shows it.
      - The rows take a minimum input delay of 80 ps in both modes, so the
        tile pads none of them, and the top pads only the rows that reach the
        north edge sooner, against the view. The view takes the rows' setup
-       at 0.32 ns (row 64).
+       at 0.32 ns (row 64). Tried at commit ``95a4682`` and not in the flow.
      - Flat timing at SS on the next full run of both levels, and the
        tile's hold in the shift mode.
-     - Open until the sign-off and flat timing of ``top-full-10``. In
-       ``tile-full-3`` no hold buffer stands behind a row input and the
-       tile's hold is met in both modes.
+     - Open. In ``tile-full-3`` no hold buffer stands behind a row input
+       and the tile's hold is met in both modes, and in ``top-full-10``
+       every tile's row inputs meet setup flat by at least 151.1 ps. That
+       run missed the sign-off's setup, hold, port register skew and clock
+       slew by more than ``top-full-9`` on the ``cfg_clk`` crossings, the
+       skid registers' clock and a clock leaf copy (rows 61, 65 and 66),
+       and the tile 28 slew pins at FF, so neither was kept.
    * - 72
      - The global route stage repairs slew ahead of its timing repair, whose
        resized loads and hold buffers leave nets over the limit, and no
@@ -969,8 +975,10 @@ model section lists them. A row stays open until the run named shows it.
      - serious
      - Both levels repair slew and capacitance again at the end of the
        global route stage with the tree stage's doubled margin, then hold,
-       and route the changed nets again.
+       and route the changed nets again (``flow/common/slew_repair.tcl``,
+       in both flows at commit ``95a4682``, not in the flow now).
      - The sign-off's slew items on the next full run of both levels.
-     - Open. ``tile-full-3`` meets slew at SS and TT, and 28 loads of one
-       net are 4 ps over at FF, which the repair on global-route parasitics
-       did not see.
+     - Open. In ``top-full-10`` every pin of the top meets the slew limit
+       at every corner. ``tile-full-3`` meets it at SS and TT, and 28 loads
+       of one BUFx24 in L flavour are 4 ps over at FF, which the repair on
+       global-route parasitics did not see. Neither run was kept (row 71).

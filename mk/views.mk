@@ -72,11 +72,11 @@ define views_tile_corner
 views-wb_tile-$(1): $(TILE_FINAL_TARGET) | $(VIEWS_BUILD)/wb_tile
 	@$$(call flow_stage,wb_tile,views-spef-$(1),$$(TILE_FINAL_STAMP),$$(views_tile_inputs),$(VIEWS_BUILD) $$(call views_libs,$(1))) \
 		$$(call views_session,wb_tile,$(1),$$(TILE_FINAL_ODB))
-	$$(call flow_stage,wb_tile,views-liberty-$(1),$(FLOW_STAMPS)/wb_tile.views-spef-$(1).done,$(TILE_VIEW_SCRIPT) $(TILE_VIEW_SDC),$(VIEWS_BUILD) $(TILE_INPUT_SLEWS)) \
+	$$(call flow_stage,wb_tile,views-liberty-$(1),$(FLOW_STAMPS)/wb_tile.views-spef-$(1).done,$(TILE_VIEW_SCRIPT) $(TILE_VIEW_SDC),$(VIEWS_BUILD)) \
 		env TILE_DATABASE=$$(TILE_FINAL_ODB) TILE_PARASITICS=$(VIEWS_BUILD)/wb_tile/wb_tile_$(1).spef TILE_SDC=$(TILE_VIEW_SDC) \
-		VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_BUILD)/wb_tile VIEW_INPUT_SLEWS="$(TILE_INPUT_SLEWS)" \
+		VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_BUILD)/wb_tile \
 		taskset -c $(VIEWS_CPUS) openroad -exit -no_init -threads $(VIEWS_THREADS) $(TILE_VIEW_SCRIPT)
-	$(call views_limits,$(VIEWS_BUILD)/wb_tile/wb_tile_$(1).lib,$(1)) $(tile_slew_budgets)
+	$(call views_limits,$(VIEWS_BUILD)/wb_tile/wb_tile_$(1).lib,$(1))
 endef
 views_tile_inputs = $(TILE_FINAL_ODB) $(VIEWS_SCRIPT) $(VIEWS_RCX_RULES)
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_tile_corner,$(corner))))

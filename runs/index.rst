@@ -41,6 +41,9 @@ at the last iteration seen.
  top-eco-9                detailed route   n/a       n/a      n/a        n/a        141    1 buffer; DRT-1231, not finished
  top-full-8               detailed route   -0.2      n/a      +11.6      0          2,010  47,261 cells at global route; stopped
  top-full-9               sign-off         -12.3     -32.5    +5.4 (SS)  0          0      47,261 placed cells; 3 slew pins
+ tile-full-2              sign-off         +42.7     0        -10.0 (FF) 0          0      4,540 um2 cells; 42 slew pins, not kept
+ tile-full-3              sign-off         +38.2     0        +5.6 (FF)  0          0      4,543 um2 cells; 28 slew pins at FF
+ top-full-10              sign-off         -36.8     -247.7   -8.9 (SS)  0          0      50,054 placed cells; not kept
 ========================= ================ ========= ======== ========== ========== ====== =================================
 
 Records
@@ -76,3 +79,6 @@ Records
 - `top-eco-9 <top-eco-9.rst>`_
 - `top-full-8 <top-full-8.rst>`_
 - `top-full-9 <top-full-9.rst>`_
+- `tile-full-2 <tile-full-2.rst>`_
+- `tile-full-3 <tile-full-3.rst>`_
+- `top-full-10 <top-full-10.rst>`_

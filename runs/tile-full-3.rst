@@ -7,7 +7,9 @@ The tile from the committed files to GDS at commit ``95a4682``, with
 with the three fixes that its sign-off called for: the rows' 80 ps minimum in
 the shift mode and in the sign-off's port budgets, and the slew repair at
 the end of the global route stage (``flow/common/slew_repair.tcl``). This is
-the tile that ``top-full-10`` is built on.
+the tile that ``top-full-10`` is built on. Neither run was kept (see
+``top-full-10``), and the flow of both levels is that of ``tile-full-1`` and
+``top-full-9`` again.
 
 Flow
 ----
@@ -47,8 +49,8 @@ the scan inputs. The tile holds 743 hold buffers in all.
 Sign-off
 --------
 
-``signoff run signoff/wb_tile.toml -j 7 --record`` (18 min 51 s), which writes
-the recorded figures to ``runs/signoff.csv``::
+``signoff run signoff/wb_tile.toml -j 7 --record`` (18 min 51 s), which wrote
+its figures to ``runs/signoff.csv``; that file holds ``tile-full-1``'s again::
 
     FAIL  electrical   11 of 13 items passed, 421 s
             fail slew/func/FF: 28 pins over; worst _42392_/B 0.324 ns (at most 0.32), _42388_/B 0.3239 ns (at most 0.32)

@@ -23,17 +23,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after synthesis"
 
-# tile port budgets: the top's L2 register and return register take 60% of the period over the wire,
-# and the rows' hold is met at the top on those that arrive within 80 ps
+# tile port budgets: the top's L2 register and return register take 60% of the period over the wire
 [[timing.port]]
-name = ["rst_n", "tile_index*", "stripe_height*"]
+name = ["row_*", "rst_n", "tile_index*", "stripe_height*"]
 modes = ["func"]
 input_ns = [0.025, 0.565]
-
-[[timing.port]]
-name = ["row_*"]
-modes = ["func"]
-input_ns = [0.08, 0.565]
 
 [[timing.port]]
 name = ["release_*", "idle"]
@@ -55,14 +49,9 @@ output_ns = [0.0, 0.530]
 
 # scan shift at 100 MHz; the top's registers drive the rows, reset and geometry in shift too
 [[timing.port]]
-name = ["rst_n", "tile_index*", "stripe_height*"]
+name = ["row_*", "rst_n", "tile_index*", "stripe_height*"]
 modes = ["shift"]
 input_ns = [0.025, 3.0]
-
-[[timing.port]]
-name = ["row_*"]
-modes = ["shift"]
-input_ns = [0.08, 3.0]
 
 [[timing.port]]
 name = ["win_ready", "scan_*"]

@@ -28,11 +28,16 @@ and the four band macro pairs under the north edge.
 at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)), and did again with
 the same figures on the present RTL ([top-full-9](runs/top-full-9.rst)).
 The top of the present RTL, `top-full-9`, which `make signoff` rebuilds,
-gives SIGNOFF FAIL. Its sign-off passes hold at every corner, the clocks
-(port register skew 47.0 ps, clock slew 52.9 ps), routing, DRC, LVS, the
-static drop and the gate-level runs, and fails on two items: setup by
+gives SIGNOFF OPEN with the rows of `signoff/pending` (SIGNOFF FAIL before
+its slew rows named every corner). Its sign-off passes hold at every corner,
+the clocks (port register skew 47.0 ps, clock slew 52.9 ps), routing, DRC,
+LVS, the static drop and the gate-level runs, and misses two items: setup by
 12.3 ps at SS on six endpoints, and slew at one pin in the strip (0.358 ns
-at SS, 0.342 at TT and 0.336 at FF), with two more pins at SS.
+at SS, 0.342 at TT and 0.336 at FF), with two more pins at SS. A run of both
+levels with the fixes of those misses' causes, `top-full-10`, met the slew
+limit at every pin and tile 0's row inputs flat, but missed setup, hold,
+port register skew and clock slew by more than `top-full-9` and was not kept
+([top-full-10](runs/top-full-10.rst)).
 
 ## Targets and results
 
@@ -87,7 +92,7 @@ flip-flops on a 2:1 outline, and the top is 1043.604 x 139.860 um
 Closed: the specification (`doc/spec.rst`), the port and register behaviour
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
 power workload (`doc/workload.rst`), the memory BIST (`doc/bist.rst`), the static drop record (`doc/static_ir.rst`), the
-review table (`doc/design_review.rst`, 70 rows), the reference model and the slot study,
+review table (`doc/design_review.rst`, 72 rows), the reference model and the slot study,
 the Murphi models of the band row protocol, the RTL of every unit, the
 self-checking testbench (coverage and mutants passing in the sign-off
 run), both levels from the committed files to GDS, the tile
@@ -109,6 +114,14 @@ output register (review row 33). Flat setup passes at TT and FF, and flat
 hold in every session.
 
 Known to be open beyond those rows:
+
+- The fixes tried in `tile-full-3` and `top-full-10` are not in the flow:
+  the tile's rows at a minimum input delay of 80 ps, so that the tile pads
+  none of them, the tile's views written at input slew budgets, and a slew
+  repair at the end of the global route stage. They run at commit
+  `95a4682`; `flow/common/slew_repair.tcl` stays in the tree and no flow
+  reads it. Before they can be taken in, the top needs the `cfg_clk` root
+  and the clock leaf copies mended (review rows 61, 65, 66, 71 and 72).
 
 - The ECO rounds are not part of the build. Their scripts (`mk/eco.mk`,
   `flow/agnel_wb/eco.tcl`, `eco2.tcl`, `eco_session.tcl`, `eco_route.tcl`
