@@ -64,9 +64,7 @@ Sign-off
 --------
 
 ``signoff run signoff/agnel_wb.toml -j 10`` with the pending rows of
-``top-full-9``. The run was stopped after its LVS result, the drc, routing and
-ir checks still running, once the items below had decided that the run is
-not kept::
+``top-full-9``, 55 min 8 s beside the flat timing and the scan shift::
 
     FAIL  electrical   13 of 19 items passed, 412 s
             fail pending/slew/func/SS: nothing fails under the pending row agnel_wb:electrical:slew/func/SS: remove the row
@@ -77,11 +75,17 @@ not kept::
             fail port_skew/func/SS/clk: 0.049995 ns (at most 0.047059), u_ingress.skid_data[83]$_DFFE_PP_/CLK at 0.5936, mean 0.6436; 58 of 1086 port registers over
             fail slew/func/TT: 126.23 ps (at most 60), g_pair[0].u_l2.g_pixel[6].u_data.q[19]$_DFF_P_/CLK; 15 of 6656 pins over
     PASS  lvs          7 of 7 items passed, 1027 s
+    PASS  ir           2 of 2 items passed, 1622 s
+    PASS  routing      5 of 5 items passed, 2332 s
+    PASS  drc          3 of 3 items passed, 3296 s
+    SIGNOFF FAIL agnel_wb (not signed off): 25 passed; failed: slack, clocks, electrical; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 Every pin meets the slew limit in both modes at every corner, so the
 electrical item fails only on its six pending rows, which name pins that no
 longer miss. Bench, coverage, mutants, equivalence, crossings, gate-level
-runs, grid, power, placement and LVS pass.
+runs, grid, power (223.1 mW), placement, the static drop, routing, DRC and
+LVS pass. ``make scan-shift-top`` shifts through all 37 chains (1,975 s), and
+``make check-top-targets`` passes (channels 5.292 um and empty, SLVT 8.12%).
 
 Flat timing (``make flat-timing``, the functional mode at SS) meets setup at
 every tile's row inputs, by 151.1 ps at tile 0 and by 185.8 ps or more at
@@ -91,6 +95,17 @@ by 24.7 ps at worst (tile 3; tile 0 at -20.1 ps), against -45.3 ps::
     boundary g_tile[0].u_tile rows setup 151.1 g_pair[0].u_l2.g_pixel[7].u_data.q[22]$_DFF_P_/QN g_tile[0].u_tile/row_data_q[470]$_DFF_P_/D
     boundary g_tile[0].u_tile windows setup -20.1 win0_ready g_tile[0].u_tile/u_out.win_data[448]$_DFFE_PP_/D
     worst setup -36.8 u_cfg.bist_request$_SDFF_PN0_/QN u_ingress.bist_requested$_SDFFE_PP0P_/D
+
+The six sessions ran beside the sign-off. Both modes pass at TT. At
+SS they fail on the sign-off's setup and hold misses. At FF they fail on the
+tile's 28 slew pins in each copy (224 pins) and on hold at -6.3 ps from
+``g_pair[2].u_l2.out_image_row[5]`` into tile 4's ``row_image_q[5]``, a row
+that the top padded against the view's hold value, which leaves out the 5%
+derates (review row 64)::
+
+    flat timing func FF: FAIL, 2 of the checks above
+    FAIL slack hold -6.3 ps
+    FAIL slew: 224 pins over their limit
 
 ============================= ====================== ======================
  item                          ``top-full-9``         this run
