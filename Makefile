@@ -16,6 +16,7 @@ CI_OUT := $(BUILD)/ci
 -include mk/top.mk
 -include mk/model.mk
 -include mk/route.mk
+-include mk/repair.mk
 -include mk/checks.mk
 -include mk/sims.mk
 -include mk/levels.mk

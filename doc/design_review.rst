@@ -25,8 +25,9 @@ tile's timing views, and rows 65 and 66 those of a review of the trunk rule
 at the default width, the clock leaf driver copies and the via patches in
 the floorplan (a third case of that review is row 60's). Rows 67 to 70 are
 the faults of a review of the configuration reset's restart of the core's
-geometry copy before the first frame start, and rows 71 and 72 faults that
-flat timing and the sign-off's slew items found in ``top-full-9``. Every fix is part of the Agnel-WB
+geometry copy before the first frame start, rows 71 and 72 faults that
+flat timing and the sign-off's slew items found in ``top-full-9``, and row
+73 one that the tile's sign-off found in ``tile-full-3``. Every fix is part of the Agnel-WB
 specification or interface.
 
 A row is covered when the run named checks the case and passes on the present
@@ -978,7 +979,22 @@ model section lists them. A row stays open until the run named shows it.
        and route the changed nets again (``flow/common/slew_repair.tcl``,
        in both flows at commit ``95a4682``, not in the flow now).
      - The sign-off's slew items on the next full run of both levels.
-     - Open. In ``top-full-10`` every pin of the top meets the slew limit
-       at every corner. ``tile-full-3`` meets it at SS and TT, and 28 loads
-       of one BUFx24 in L flavour are 4 ps over at FF, which the repair on
-       global-route parasitics did not see. Neither run was kept (row 71).
+     - Covered for the tile by the sign-off of ``tile-eco-1``, where every
+       pin meets the limit at every corner (row 73 for the repair). In
+       ``top-full-10`` every pin of the top meets the slew limit at every
+       corner; the top's row stays open until the sign-off of its repair
+       round, ``top-eco-10``.
+   * - 73
+     - A long net with many loads can meet the slew limit at SS and miss it
+       at FF, because the fast corner's input pins are the more capacitive
+       and the net's edge is set by its wire and loads, not its driver. In
+       ``tile-full-3`` the window register's load enable (115 loads on one
+       BUFx24) read 0.297 ns at SS and 0.324 ns at FF. The flow repairs
+       slew at SS with a margin, on global-route parasitics.
+     - minor
+     - The tile's repair round gives each net over the limit at any corner
+       a second driver beside its far loads (``flow/wb_tile/eco.tcl``).
+       Faster flavours of the driver and its loads left the pin at 0.323
+       ns.
+     - The tile's sign-off of its repair round at SS, TT and FF.
+     - Covered by ``tile-eco-1``: no pin over the limit at any corner.

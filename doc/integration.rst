@@ -484,10 +484,12 @@ noted otherwise.
    * - Hand-off timing views
      - The Liberty views that ``make views`` writes carry ``max_transition``
        on their inputs only from commit ``974968a`` on. The constraints
-       that ``write_timing_model`` writes are scalar values taken at an
-       ideal input slew, without the 5% derates (Agnel-WB design review,
-       row 64). The chip must therefore time the block with the slew at
-       each of its inputs within 0.32 ns. Not in the pending list.
+       that ``write_timing_model`` writes are scalar values without the 5%
+       derates (Agnel-WB design review, row 64). The tile's views take each
+       input's setup at its slew budget (Agnel-WB specification, Timing
+       budgets) and its hold at an ideal edge. The top's views are taken at
+       an ideal input slew, so the chip must time the block with the slew
+       at each of its inputs within 0.32 ns. Not in the pending list.
      - every run to top-eco-4
 
 A fifth ECO round buffered the nets into the tile inputs and put the two far

@@ -1032,12 +1032,16 @@ goes straight into or out of a register.
 
 The window and scan ports carry the top's own budgets less 60 ps, which is
 left for the top's port buffer and its wire below or above the tile. The
-minimum input delay of the row and control inputs is the clock-to-output of
-the top's L2 and reset registers at FF with the early derate (about 27 ps,
-taken as 25 ps). The top's hold repair reads the tile's hold requirement from
-its timing view, so any shortfall of the top's wire is repaired at the top.
-With a minimum of 0 the tile needed about 3,000 hold buffers on its row
-inputs alone (run record: tile routing, first run).
+minimum input delay of the control inputs is the clock-to-output of the top's
+reset registers at FF with the early derate (about 27 ps, taken as 25 ps).
+The row inputs have a minimum of 80 ps, so that the tile adds no hold buffers
+behind them. Their hold is met at the top, whose hold repair reads the tile's
+hold requirement from its timing view and pads only the rows that reach the
+north edge sooner. A hold buffer costs about three times as much at SS as it
+gains at FF, and the strip's long rows need all of their setup. With a
+minimum of 0 the tile needed about 3,000 hold buffers on its row inputs
+alone, and with 25 ps it still padded every row input by about 40 ps at FF
+(run records: tile routing, first run; top ninth full run).
 
 .. list-table:: Budgets at the tile's boundary
    :header-rows: 1
@@ -1047,9 +1051,13 @@ inputs alone (run record: tile routing, first run).
      - Tile SDC
      - Top's part (estimate)
      - Left inside the tile
-   * - ``row_*``, ``stripe_height``, ``rst_n``, ``tile_index``
+   * - ``row_*``
+     - input 565 ps, minimum 80 ps
+     - L2 copy and up to 140 um of wire, about 250 ps
+     - 348 ps
+   * - ``stripe_height``, ``rst_n``, ``tile_index``
      - input 565 ps, minimum 25 ps
-     - L2 or reset copy and up to 140 um of wire, about 250 ps
+     - reset and geometry copy and up to 140 um of wire, about 250 ps
      - 348 ps
    * - ``release_*``, ``idle``
      - output 565 ps
@@ -1071,6 +1079,30 @@ inputs alone (run record: tile routing, first run).
      - 3 ns
      - 3 ns outside and up to 500 um of wire
      - about 7 ns
+
+Each input has a slew budget, which the tile's timing views hold as the
+pin's slew limit. The views are written with every input at its budget for
+setup and at an ideal edge for hold, because ``write_timing_model`` gives a
+scalar setup and hold value at one input slew, and the cell behind a row
+input is about 60 ps slower at 0.32 ns than at an ideal edge. Only
+``win_ready`` has a budget below the cells' limit, because its port buffer
+stands beside the tile and its path into the window register has little
+setup to spare. ``clk`` keeps the cells' limit and is characterized at an
+ideal edge, since its arrival at the pin is the top's to time.
+
+.. list-table:: Input slew budgets of the tile
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Tile inputs
+     - Budget
+     - Driver at the top
+   * - ``win_ready``
+     - 80 ps
+     - the port buffer beside the tile
+   * - every other input
+     - 320 ps
+     - the strip's repeaters
 
 The reset and geometry copies beside each L2 stage keep the top's part of the
 tile's reset and geometry inputs as short as that of the row inputs.

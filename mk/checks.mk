@@ -3,7 +3,7 @@ CHECKS_BUILD := $(FLOW_ROOT)/build/checks
 CHECKS_CPUS ?= 12-13
 
 TILE_PLACED_ODB ?= $(call flow_results,wb_tile)/3_place.odb
-TILE_FINAL_ODB ?= $(call flow_results,wb_tile)/6_final.odb
+TILE_FINAL_ODB ?= $(FLOW_BUILD)/results/asap7/wb_tile/$(TILE_FINAL_FOLDER)/6_final.odb
 # the top is checked on its final database once there is one, on its placed one until then
 TOP_TARGETS_ODB ?= $(firstword $(wildcard $(FLOW_BUILD)/results/asap7/agnel_wb/$(TOP_FINAL_FOLDER)/6_final.odb) \
 	$(wildcard $(call flow_results,agnel_wb)/6_final.odb) $(call flow_results,agnel_wb)/3_place.odb)

@@ -1,7 +1,7 @@
 # Setup and slew repair on the routed top by flavour swaps, written as the flow variant eco; needs
 # mk/flow.mk
-AGNEL_WB_ECO_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco.tcl eco_session.tcl config.mk flow.sdc func.sdc \
-	layer_rc.tcl) $(addprefix $(TILE_VIEWS)/limits/wb_tile_,slow.lib typical.lib fast.lib)
+AGNEL_WB_ECO_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco.tcl config.mk flow.sdc func.sdc layer_rc.tcl) \
+	$(addprefix $(FLOW_ROOT)/flow/common/,eco_session.tcl eco_route.tcl eco_swap.tcl) $(addprefix $(TILE_VIEWS)/limits/wb_tile_,slow.lib typical.lib fast.lib)
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 3
 
@@ -24,8 +24,8 @@ signoff-top-eco: flow-agnel_wb-eco top-tile-limit-views band-liberty
 
 # The second round buffers the nets whose far pins stay over the slew limit, on the first round's
 # database and parasitics, and routes only the changed nets.
-AGNEL_WB_ECO2_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco2.tcl eco_session.tcl eco_route.tcl config.mk \
-	flow.sdc func.sdc layer_rc.tcl) $(addprefix $(TILE_VIEWS)/limits/wb_tile_,slow.lib typical.lib fast.lib)
+AGNEL_WB_ECO2_INPUTS := $(addprefix $(FLOW_ROOT)/flow/agnel_wb/,eco2.tcl config.mk flow.sdc func.sdc layer_rc.tcl) \
+	$(addprefix $(FLOW_ROOT)/flow/common/,eco_session.tcl eco_route.tcl) $(addprefix $(TILE_VIEWS)/limits/wb_tile_,slow.lib typical.lib fast.lib)
 ECO2_ROUTE_PASSES := 64
 ECO2_START := $(FLOW_BUILD)/results/asap7/agnel_wb/eco
 

@@ -8,9 +8,12 @@ PYTHON ?= python3
 FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
 
-# The top's last ECO round, whose database the sign-off, the own checks and the views read. With none,
-# they read the flow's final database.
-TOP_ECO ?=
+# The last ECO round of each level, whose database the sign-off, the own checks and the views read. With
+# none, they read the flow's final database.
+TILE_ECO ?= eco
+TILE_FINAL_STAGE := $(or $(TILE_ECO),final)
+TILE_FINAL_FOLDER := $(or $(TILE_ECO),base)
+TOP_ECO ?= eco3
 TOP_FINAL_STAGE := $(or $(TOP_ECO),final)
 TOP_FINAL_FOLDER := $(or $(TOP_ECO),base)
 

@@ -2,7 +2,7 @@
 LEVELS_BUILD ?= $(FLOW_ROOT)/build/levels
 LEVELS_CPUS ?= 12-14
 LEVELS_THREADS ?= 3
-TILE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/wb_tile
+TILE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/wb_tile$(if $(TILE_ECO),_$(TILE_ECO))
 TOP_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/agnel_wb$(if $(TOP_ECO),_$(TOP_ECO))
 LEVELS_MODES ?= func shift
 LEVELS_CORNERS ?= slow typical fast

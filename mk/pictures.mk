@@ -4,6 +4,9 @@ PICTURES_SIGNOFF ?= $(FLOW_ROOT)/build/signoff
 PICTURES_OUT ?= $(FLOW_ROOT)/runs/pictures
 PICTURES_BUILD ?= $(FLOW_ROOT)/build/pictures
 IR_MAP_LEVELS ?= wb_tile agnel_wb
+# each level's last sign-off, that of its last ECO round
+ir_map_signoff_wb_tile := wb_tile$(if $(TILE_ECO),_$(TILE_ECO))
+ir_map_signoff_agnel_wb := agnel_wb$(if $(TOP_ECO),_$(TOP_ECO))
 IR_MAP_NETS ?= VDD VSS
 IR_MAP_SUPPLY ?= 0.63
 
@@ -22,8 +25,10 @@ ir-maps:
 	for level in $(IR_MAP_LEVELS); do \
 	  for net in $(IR_MAP_NETS); do \
 	    echo "ir map $$level $$net"; \
-	    $(ir_map) --net $$net --def $(PICTURES_SIGNOFF)/$$level/layout/final.def \
-	      $(PICTURES_SIGNOFF)/$$level/ir/$$net.voltage.csv $(PICTURES_OUT)/$${level}_ir_$$net.png \
+	    folder=$(PICTURES_SIGNOFF)/$$(case $$level in wb_tile) echo $(ir_map_signoff_wb_tile);; \
+	      *) echo $(ir_map_signoff_agnel_wb);; esac); \
+	    $(ir_map) --net $$net --def $$folder/layout/final.def \
+	      $$folder/ir/$$net.voltage.csv $(PICTURES_OUT)/$${level}_ir_$$net.png \
 	      || { echo "ir map $$level $$net failed"; status=1; }; \
 	  done; \
 	done; \

@@ -1,6 +1,7 @@
 # global route, detailed route, fill and GDS of design $(1); needs mk/flow.mk
 define flow_route
-$(1)_ROUTE_INPUTS := $$($(1)_FLOW_DIR)/config.mk $$(wildcard $$(addprefix $$($(1)_FLOW_DIR)/,route.mk layer_rc.tcl))
+$(1)_ROUTE_INPUTS := $$($(1)_FLOW_DIR)/config.mk $$(wildcard $$(addprefix $$($(1)_FLOW_DIR)/,route.mk layer_rc.tcl)) \
+	$(FLOW_ROOT)/flow/common/slew_repair.tcl
 $(1)_ROUTE_CORES ?= $(FLOW_CORES)
 $(1)_ROUTE_CPUS ?= $(FLOW_CPUS)
 

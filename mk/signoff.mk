@@ -5,7 +5,7 @@
 
 signoff:
 	status=0
-	$(MAKE) --no-print-directory signoff-tile || status=1
+	$(MAKE) --no-print-directory signoff-tile$(if $(TILE_ECO),-$(TILE_ECO)) || status=1
 	$(MAKE) --no-print-directory signoff-top$(if $(TOP_ECO),-$(TOP_ECO)) || status=1
 	$(MAKE) --no-print-directory signoff-own || status=1
 	exit $$status

@@ -5,7 +5,7 @@ SIMS_CPUS ?= 13-14
 SIMS_PYTHON ?= python3
 
 sims_run = taskset -c $(SIMS_CPUS) $(SIMS_PYTHON) $(SIMS_ROOT)/scripts/$(1)
-sims_netlist = $(SIMS_RESULTS)/$(1)/base/6_final.v
+sims_netlist = $(SIMS_RESULTS)/$(1)/$(TILE_FINAL_FOLDER)/6_final.v
 
 .PHONY: scan-shift-tile scan-shift-top reset-xcheck sims-faults
 

@@ -17,27 +17,34 @@ agnel_wb_CTS_INPUTS += $(TILE_VIEWS)/wb_tile_slow.latency $(TILE_VIEWS)/wb_tile_
 # extracted parasitics; the early run in CI takes them from the clock tree database.
 TILE_VIEW_INPUTS := $(FLOW_ROOT)/flow/agnel_wb/tile_views.tcl $(FLOW_ROOT)/flow/wb_tile/func.sdc
 
+# Input slew budgets of the tile in ps, the first match applying: each view is characterized at them
+# and holds them as its pins' slew limits. win_ready comes from a port buffer beside the tile and
+# reaches a tile that needs all of its setup, and every other input may take the cells' limit.
+TILE_INPUT_SLEWS := win_ready=80 *=320
+tile_slew_budgets := $(foreach budget,$(TILE_INPUT_SLEWS),--budget '$(budget)')
+
 # target $(1), folder $(2), tile stage $(3), database $(4), parasitics $(5)
 define tile_views
 .PHONY: $(1)
 $(1): flow-wb_tile-$(3)
-	@$$(call flow_stage,wb_tile,$(1),$(FLOW_STAMPS)/wb_tile.$(3).done,$(TILE_VIEW_INPUTS),$(2) $(4) $(5)) \
+	@$$(call flow_stage,wb_tile,$(1),$(FLOW_STAMPS)/wb_tile.$(3).done,$(TILE_VIEW_INPUTS),$(2) $(4) $(5) $(TILE_INPUT_SLEWS)) \
 		bash -c 'set -e; mkdir -p $(2); for corner in slow typical fast; do \
 		TILE_DATABASE=$(4) TILE_PARASITICS=$(5) TILE_SDC=$(FLOW_ROOT)/flow/wb_tile/func.sdc VIEW_CORNER=$$$$corner \
+		VIEW_INPUT_SLEWS="$(TILE_INPUT_SLEWS)" \
 		VIEW_DIR=$(2) taskset -c $(FLOW_CPUS) openroad -exit -no_init $(FLOW_ROOT)/flow/agnel_wb/tile_views.tcl; done'
 endef
 
 $(eval $(call tile_views,top-tile-views,$(TILE_VIEWS),final,$(call flow_results,wb_tile)/6_final.odb,$(call flow_results,wb_tile)/6_final.spef))
 $(eval $(call tile_views,early-tile-views,$(CI_OUT)/wb_tile,cts,$(call flow_results,wb_tile)/4_cts.odb,placement))
 
-# Sign-off reads a copy of each view with the input slew limit that write_timing_model leaves out, so
-# that it reports the slew at the tile's inputs. The flow still reads the views without it.
+# The flow and sign-off read a copy of each view with the input slew limits that write_timing_model
+# leaves out, so that they repair and report the slew at the tile's inputs.
 define tile_limit_views
 .PHONY: $(1)
 $(1): $(2)
 	mkdir -p $(3)/limits
 	for corner in slow typical fast; do \
-	  $(PYTHON) $(FLOW_ROOT)/scripts/view_limits.py --cells $$(LEVELS_LIB_DIR)/asap7sc7p5t_SEQ_LVT_$$$$(case $$$$corner in \
+	  $(PYTHON) $(FLOW_ROOT)/scripts/view_limits.py $(tile_slew_budgets) --cells $$(LEVELS_LIB_DIR)/asap7sc7p5t_SEQ_LVT_$$$$(case $$$$corner in \
 	    slow) echo SS;; typical) echo TT;; fast) echo FF;; esac)_nldm_220123.lib \
 	    $(3)/wb_tile_$$$$corner.lib $(3)/limits/wb_tile_$$$$corner.lib || exit 1; \
 	done

@@ -9,9 +9,9 @@ VIEWS_SCRIPT := $(FLOW_ROOT)/flow/common/views.tcl
 VIEWS_RCX_RULES := $(VIEWS_PLATFORM)/rcx_patterns.rules
 
 # The routed results and the stamp of the stage that wrote them, for the top those of its ECO stage
-TILE_FINAL_TARGET ?= flow-wb_tile-final
-TILE_FINAL_STAMP ?= $(FLOW_STAMPS)/wb_tile.final.done
-TILE_FINAL_RESULTS ?= $(call flow_results,wb_tile)
+TILE_FINAL_TARGET ?= flow-wb_tile-$(TILE_FINAL_STAGE)
+TILE_FINAL_STAMP ?= $(FLOW_STAMPS)/wb_tile.$(TILE_FINAL_STAGE).done
+TILE_FINAL_RESULTS ?= $(FLOW_BUILD)/results/asap7/wb_tile/$(TILE_FINAL_FOLDER)
 TILE_FINAL_ODB ?= $(TILE_FINAL_RESULTS)/6_final.odb
 TILE_FINAL_GDS ?= $(TILE_FINAL_RESULTS)/6_final.gds
 TILE_FINAL_NETLIST ?= $(TILE_FINAL_RESULTS)/6_final.v
@@ -72,11 +72,11 @@ define views_tile_corner
 views-wb_tile-$(1): $(TILE_FINAL_TARGET) | $(VIEWS_BUILD)/wb_tile
 	@$$(call flow_stage,wb_tile,views-spef-$(1),$$(TILE_FINAL_STAMP),$$(views_tile_inputs),$(VIEWS_BUILD) $$(call views_libs,$(1))) \
 		$$(call views_session,wb_tile,$(1),$$(TILE_FINAL_ODB))
-	$$(call flow_stage,wb_tile,views-liberty-$(1),$(FLOW_STAMPS)/wb_tile.views-spef-$(1).done,$(TILE_VIEW_SCRIPT) $(TILE_VIEW_SDC),$(VIEWS_BUILD)) \
+	$$(call flow_stage,wb_tile,views-liberty-$(1),$(FLOW_STAMPS)/wb_tile.views-spef-$(1).done,$(TILE_VIEW_SCRIPT) $(TILE_VIEW_SDC),$(VIEWS_BUILD) $(TILE_INPUT_SLEWS)) \
 		env TILE_DATABASE=$$(TILE_FINAL_ODB) TILE_PARASITICS=$(VIEWS_BUILD)/wb_tile/wb_tile_$(1).spef TILE_SDC=$(TILE_VIEW_SDC) \
-		VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_BUILD)/wb_tile \
+		VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_BUILD)/wb_tile VIEW_INPUT_SLEWS="$(TILE_INPUT_SLEWS)" \
 		taskset -c $(VIEWS_CPUS) openroad -exit -no_init -threads $(VIEWS_THREADS) $(TILE_VIEW_SCRIPT)
-	$(call views_limits,$(VIEWS_BUILD)/wb_tile/wb_tile_$(1).lib,$(1))
+	$(call views_limits,$(VIEWS_BUILD)/wb_tile/wb_tile_$(1).lib,$(1)) $(tile_slew_budgets)
 endef
 views_tile_inputs = $(TILE_FINAL_ODB) $(VIEWS_SCRIPT) $(VIEWS_RCX_RULES)
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_tile_corner,$(corner))))

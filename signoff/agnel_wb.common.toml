@@ -5,10 +5,6 @@ related_clocks = [["clk", "cfg_clk"]]
 # the top holds about 270,000 cells with its tiles, so every tool gets three times the time
 patience = 3
 
-[vars]
-tile_views = "build/wb_tile"
-
-
 [[mode]]
 name = "func"
 sdc = ["flow/agnel_wb/func.sdc"]

@@ -4,6 +4,7 @@ name = "agnel_wb_eco"
 # the setup and slew repair on the routed top (make flow-agnel_wb-eco)
 [vars]
 results = "build/flow/results/asap7/agnel_wb"
+tile_views = "build/wb_tile"
 
 [files]
 synth = "$results/base/1_2_yosys.v"

@@ -4,6 +4,7 @@ name = "agnel_wb_eco2"
 # the second ECO round: a buffer on the net over the slew limit (make flow-agnel_wb-eco2)
 [vars]
 results = "build/flow/results/asap7/agnel_wb"
+tile_views = "build/wb_tile"
 
 [files]
 synth = "$results/base/1_2_yosys.v"

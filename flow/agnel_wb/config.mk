@@ -93,5 +93,8 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock_after.tcl
 # the registers' clock pin slew limit at TT, which the tree hook holds at SS
 export CLOCK_PIN_SLEW = 60
 
+# slew once more after the global route stage's timing repair
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/slew_repair.tcl
+
 # the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

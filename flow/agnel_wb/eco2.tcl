@@ -1,6 +1,6 @@
 set here [file dirname [info script]]
-source $here/eco_session.tcl
-source $here/eco_route.tcl
+source [file join $here .. common eco_session.tcl]
+source [file join $here .. common eco_route.tcl]
 report_corners start
 
 lassign [start_round $block] cells connections
@@ -11,22 +11,8 @@ lassign [start_round $block] cells connections
 # wire from the driver, which takes that pin and every load at least as far out. In the first round a
 # faster flavour of the driver left one L2 data pin at 321.5 ps against 320 ps, on a net with 41.6 fF
 # of wire.
-set report $::env(REPORTS_DIR)/6_eco2_slew.rpt
-report_check_types -max_slew -violators > $report
-set file [open $report]
-set over {}
-foreach line [split [read $file] \n] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
-    lappend over [get_pins $name]
-  }
-}
-close $file
+set over [slew_violators $::env(REPORTS_DIR)/6_eco2_slew.rpt]
 utl::info FLW 981 "[llength $over] pins over the slew limit"
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 set added 0
 foreach pin $over {
@@ -55,13 +41,6 @@ utl::info FLW 983 "$added buffers on nets over the slew limit"
 
 place_new_cells $block $cells
 
-set changed [changed_nets $block $connections]
-utl::info FLW 974 "[llength $changed] nets changed: [join $changed {, }]"
-
-route_globally $block $changed $::env(REPORTS_DIR)/6_eco2_congestion.rpt
-set count [route_in_detail $block $changed $::env(REPORTS_DIR)/6_eco2_drc.rpt $::env(ECO_ROUTE_PASSES)]
-if {$count > 0} {
-  utl::warn FLW 975 "the route of the changed nets left $count violations"
-}
+route_changed $block [changed_nets $block $connections] eco2 $::env(ECO_ROUTE_PASSES)
 
 write_round eco2

@@ -30,6 +30,35 @@ set latency [open $::env(VIEW_DIR)/wb_tile_$corner.latency w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency
 
+# Each input is characterized at the slowest edge that the top may give it, so that its setup arc holds
+# up to that slew. The view's pins carry the same budgets as their slew limit. Hold stays at a sharp edge.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set budgeted $clock_ports
+foreach budget $::env(VIEW_INPUT_SLEWS) {
+  lassign [split $budget =] pattern slew
+  set ports {}
+  foreach port [get_ports -quiet $pattern] {
+    if {[get_property $port direction] eq "input" && [lsearch -exact $budgeted [get_full_name $port]] < 0} {
+      lappend ports $port
+      lappend budgeted [get_full_name $port]
+    }
+  }
+  if {![llength $ports]} {
+    utl::error FLW 990 "slew budget $budget matches no input"
+  }
+  set_input_transition -max $slew $ports
+}
+foreach port [all_inputs] {
+  if {[lsearch -exact $budgeted [get_full_name $port]] < 0} {
+    utl::error FLW 991 "input [get_full_name $port] has no slew budget"
+  }
+}
+
 write_timing_model -library_name wb_tile_$corner $::env(VIEW_DIR)/wb_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/wb_tile.lef

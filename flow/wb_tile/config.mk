@@ -59,3 +59,6 @@ export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/repair_after_tree.tcl
+
+# slew once more after the global route stage's timing repair
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/slew_repair.tcl

@@ -26,11 +26,12 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # Rows come from the top's L2 register, which needs 60% of the period to reach the north edge.
-# The minimum is that register's clock-to-output at FF with the early derate. The top repairs
-# any hold shortfall against the tile's timing view, where the wire is.
+# Their hold is met at the top, against the tile's timing view, on the rows that reach the edge
+# sooner than this minimum. A minimum of the register's clock-to-output alone had the tile pad
+# every row input with about 40 ps of buffers at FF, which cost the long rows over 100 ps at SS.
 set row_inputs [get_ports {row_valid row_data[*] row_image[*] row_band[*] row_column[*]}]
 set_input_delay {*}$outside -max 565 $row_inputs
-set_input_delay {*}$outside -min 25 $row_inputs
+set_input_delay {*}$outside -min 80 $row_inputs
 
 # reset, geometry and tile number from the top's registers and ties
 set control_inputs [get_ports {rst_n tile_index[*] stripe_height[*]}]

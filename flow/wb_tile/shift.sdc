@@ -25,10 +25,13 @@ set tester_inputs [get_ports {win_ready scan_in[*]}]
 set_input_delay {*}$outside -max 3000 $tester_inputs
 set_input_delay {*}$outside -min 0 $tester_inputs
 
-# rows, reset and geometry come from the top's scan registers on the same shift clock, so the minimum is
-# their clock-to-output at FF, as in the function mode
-set top_inputs [get_ports {rst_n tile_index[*] stripe_height[*] row_valid row_data[*] row_image[*] row_band[*] row_column[*]}]
+# Rows, reset and geometry come from the top's scan registers on the same shift clock, so the minimums
+# are those of the function mode.
+set top_inputs [get_ports {rst_n tile_index[*] stripe_height[*]}]
 set_input_delay {*}$outside -max 3000 $top_inputs
 set_input_delay {*}$outside -min 25 $top_inputs
+set row_inputs [get_ports {row_valid row_data[*] row_image[*] row_band[*] row_column[*]}]
+set_input_delay {*}$outside -max 3000 $row_inputs
+set_input_delay {*}$outside -min 80 $row_inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -37,6 +37,72 @@ proc changed_nets {block connections} {
   return $changed
 }
 
+# pins over the slew limit, from the violator lines of the report written to $report
+proc slew_violators {report} {
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
+      lappend pins [get_pins $name]
+    }
+  }
+  close $file
+  return $pins
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  lassign [pin_centre $a] ax ay
+  lassign [pin_centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc net_driver {net} {
+  return [lindex [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+}
+
+# the loads of a net that are at least half as far from its driver as the farthest of the given pins
+proc far_loads {net driver pins} {
+  set reach [tcl::mathfunc::max {*}[lmap iterm $pins {distance $driver $iterm}]]
+  return [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [distance $driver $iterm] < $reach / 2} continue
+    set iterm
+  }]
+}
+
+# A copy of a buffer, fed from the buffer's input, at the centre of the given loads, which move to it.
+# The copy is placed there unlegalised and returned. Its net takes a name of its own, since a net named
+# as an instance has its inner nodes read as that instance's pins in the parasitics.
+proc copy_driver {block driver loads name} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set copy [odb::dbInst_create $block $master $name]
+  $copy setLocation [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType [[$driver getNet] getSigType]
+  [$copy findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $copy
+}
+
 # Only new and resized cells are legalised. The start cells are given as a dictionary of their masters.
 proc place_new_cells {block cells} {
   set locked {}
@@ -55,11 +121,13 @@ proc place_new_cells {block cells} {
   check_placement
 }
 
-# Each endpoint within the margin at any corner gets a chain of BUFx2 cells at its pin, as many as the
-# worst corner needs, if its setup slack keeps the margin. The count is not timed again after each
-# insertion: a pin taken off an extracted net left the timer with wrong delays on it, so a dry run read
-# hold 27 ps worse after one buffer. A BUFx2 next to its load takes about 11 ps at FF in the second
-# round's sign-off reports, and the figures below are set a little under that.
+# Each endpoint within its margin at any corner gets a chain of BUFx2 cells at its pin, as many as the
+# worst corner needs, if its setup slack keeps the margin. Margins are given by corner, and a pin of a
+# hardened block takes the larger of its own margins, because the block's view leaves out the 5%
+# derates inside it. The count is not timed again after each insertion: a pin taken off an extracted
+# net left the timer with wrong delays on it, so a dry run read hold 27 ps worse after one buffer. A
+# BUFx2 next to its load takes about 11 ps at FF in the second round's sign-off reports, and the figures
+# below are set a little under that.
 proc endpoint_slack {pin delay corner} {
   set slack 1e9
   foreach path [find_timing_paths -to $pin -path_delay $delay -corner $corner] {
@@ -68,11 +136,16 @@ proc endpoint_slack {pin delay corner} {
   return $slack
 }
 
-proc hold_buffers {name hold_margin setup_margin most} {
+proc on_block {iterm} {
+  return [[[$iterm getInst] getMaster] isBlock]
+}
+
+proc hold_buffers {name margins block_margins setup_margin most} {
   set buffer_delay {slow 20.0 typical 12.0 fast 9.0}
   set endpoints [dict create]
   foreach corner {slow typical fast} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 1000 \
+    set widest [expr {max([dict get $margins $corner], [dict get $block_margins $corner])}]
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $widest -group_path_count 10000 \
         -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       dict set endpoints [get_full_name $pin] $pin
@@ -80,15 +153,22 @@ proc hold_buffers {name hold_margin setup_margin most} {
   }
   set plan {}
   dict for {endpoint pin} $endpoints {
+    set iterm [sta::sta_to_db_pin $pin]
     set count 0
     set hold 1e9
     foreach corner {slow typical fast} {
+      set margin [dict get $margins $corner]
+      if {$iterm ne "NULL" && $iterm ne "" && [on_block $iterm]} {
+        set margin [expr {max($margin, [dict get $block_margins $corner])}]
+      }
       set slack [endpoint_slack $pin min $corner]
       set hold [expr {min($hold, $slack)}]
-      set count [expr {max($count, int(ceil(($hold_margin - $slack) / [dict get $buffer_delay $corner])))}]
+      set count [expr {max($count, int(ceil(($margin - $slack) / [dict get $buffer_delay $corner])))}]
+    }
+    if {$count == 0} {
+      continue
     }
     set setup [endpoint_slack $pin max slow]
-    set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
       utl::warn FLW 987 [format "%s: hold %.1f ps at a port, left" $endpoint $hold]
     } elseif {$count > $most || $setup < $setup_margin + $count * [dict get $buffer_delay slow] * 1.5} {
@@ -221,6 +301,16 @@ proc route_in_detail {block changed drc passes} {
   set count [regexp -all -line {^violation type} [read $file]]
   close $file
   return $count
+}
+
+# the changed nets routed globally, then in detail; a route that leaves violations is reported
+proc route_changed {block changed name passes} {
+  utl::info FLW 974 "[llength $changed] nets changed: [join $changed {, }]"
+  route_globally $block $changed $::env(REPORTS_DIR)/6_${name}_congestion.rpt
+  set count [route_in_detail $block $changed $::env(REPORTS_DIR)/6_${name}_drc.rpt $passes]
+  if {$count > 0} {
+    utl::warn FLW 975 "the route of the changed nets left $count violations"
+  }
 }
 
 # Fill, the round's database and constraints, and its slack on the routed result, extracted only once the

@@ -3,8 +3,10 @@ define_corners slow typical fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
 }
-set typical_libs [concat $::env(TC_NLDM_LIB_FILES) [lsearch -all -inline $::env(SLOW_LIB_FILES) *fakeregfile*] \
-  $::env(TILE_VIEWS)/limits/wb_tile_typical.lib]
+set typical_libs [concat $::env(TC_NLDM_LIB_FILES) [lsearch -all -inline $::env(SLOW_LIB_FILES) *fakeregfile*]]
+if {$::env(DESIGN_NAME) eq "agnel_wb"} {
+  lappend typical_libs $::env(TILE_VIEWS)/limits/wb_tile_typical.lib
+}
 foreach lib $typical_libs {
   read_liberty -corner typical $lib
 }

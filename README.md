@@ -177,9 +177,11 @@ level.
 | command | what it does |
 |---|---|
 | `make ci` | the checks above |
-| `make signoff` | both levels from the committed files to GDS, `signoff run` on each, then every own check |
+| `make signoff` | both levels from the committed files to GDS with their repair rounds, `signoff run` on each, then every own check |
 | `make flow-wb_tile-final top-tile-views` | the tile to GDS and its views (LEF, Liberty per corner, GDS) |
 | `make flow-agnel_wb-final` | the top to GDS on the tile's views with their input slew limit |
+| `make flow-wb_tile-eco tile-eco-limit-views` | the tile's repair round on its routed database, and the repaired tile's views |
+| `make flow-agnel_wb-eco3` | the top's repair round on its routed database, with the repaired tile's views |
 | `make latency check-tile-targets check-top-targets` | latencies on the virus run, outline, channels, SLVT share |
 | `make scan-shift-tile scan-shift-top reset-xcheck` | scan shift through every chain (the top's final netlist, or `SCAN_TOP_NETLIST`), the four-state reset check |
 | `make flat-timing ir-sum` | flat timing in every mode and corner, the drop summed over the levels |
