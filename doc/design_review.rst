@@ -463,7 +463,8 @@ model section lists them. A row stays open until the run named shows it.
        timing misses setup at SS by up to 42.1 ps from ``win3_ready`` into
        tile 3's output register, which is clocked 112.5 ps before the
        port's reference register, and the same inputs keep only 14.9 to
-       44.5 ps of hold at FF.
+       44.5 ps of hold at FF. In ``top-eco-10`` the worst is 18.2 ps on the
+       same path, where the top's sign-off reads +4.4 ps (row 64).
    * - 34
      - The integration notes still gave the bump grid of the 124.74 um die
        (x = 46.811 + 50 i, y = 7.376 + 50 j), half a pitch from the present
@@ -769,7 +770,12 @@ model section lists them. A row stays open until the run named shows it.
        limit at TT and FF. Covered by the sign-off of ``top-full-7``: 30.9,
        25.5 and 30.0 ps at SS, TT and FF, with no port register over. A
        later review worked the same rounding case to 47.8 ps, which this run
-       did not meet.
+       did not meet. In ``top-full-10`` the pair 0 skid tap came out 45.7 ps
+       ahead at SS and the skew was 50.0 ps. The top's repair round swaps a
+       skid tap's delay cells for their slower flavour while the tap stays
+       25 ps ahead at SS and FF, and in ``top-eco-10`` the skid and head
+       registers lie within 41.0, 31.2 and 32.5 ps of the mean at SS, TT and
+       FF.
    * - 61
      - The ``cfg_clk`` root chain of BUFx4 cells is sized at SS, while the
        core registers beside ``wb_cfg`` now sit behind trunk stages, so
@@ -800,7 +806,11 @@ model section lists them. A row stays open until the run named shows it.
        416.3 ps) while it matches at SS, and the hold buffers on these bits
        (19 on the worst) miss setup by 23.2 ps at SS on five of them. The
        flavour swaps of ``top-eco-8`` recover it without a new cell; the
-       trunk-stage run for ``cfg_clk`` is still the fix at the cause.
+       trunk-stage run for ``cfg_clk`` is still the fix at the cause. In
+       ``top-full-10`` these bits missed setup by up to 36.8 ps behind 22
+       hold buffers whose hold stayed over 30 ps at every corner, and the
+       swaps of the top's repair round (``top-eco-10``) bring setup at SS to
+       +4.4 ps, the worst now ``win3_ready``.
    * - 62
      - Both inner tile pairs are 130.0 um from the die centre, so "the
        nearer inner pair" picks none, and read per register it splits the
@@ -848,8 +858,8 @@ model section lists them. A row stays open until the run named shows it.
        wire on M4 (``top-eco-6``). Views written with each input at a slew
        budget for setup (the cells' 0.32 ns on the rows, 80 ps on
        ``win_ready``) and held to it as the pins' limit show the cell behind
-       a row pin 62 ps slower than at an ideal edge; they were tried in
-       ``top-full-10`` (commit ``95a4682``) and are not in the flow.
+       a row pin 62 ps slower than at an ideal edge, and the flow writes
+       them so.
      - The top's sign-off (electrical, slew) and flat timing on the next
        full run.
      - Open. The sign-off of ``top-eco-4`` reports the 1,808 pins, and
@@ -863,8 +873,11 @@ model section lists them. A row stays open until the run named shows it.
        L2 data input. In ``top-full-9`` the sign-off and flat timing meet
        slew at every tile input, and tile 0's row inputs miss setup flat
        by 58.2 ps. ``top-full-10``, with the budgeted views and the tile's
-       row padding removed, met them flat by 151.1 ps and was not kept
-       (row 71).
+       row padding removed, met them flat by 151.1 ps, and its repair round
+       ``top-eco-10`` by 151.5 ps. The view still leaves out the derates,
+       so flat timing reads ``win<k>_ready`` 22.6 ps worse than the top's
+       sign-off at SS (-18.2 against +4.4 ps on tile 3) and row 33 stays
+       open.
    * - 65
      - The leaf copies are made after the global route that the second
        balance reads. The three nets that a copy changes (the input net's
@@ -877,7 +890,12 @@ model section lists them. A row stays open until the run named shows it.
      - Each tap's arrival on global-route parasitics against the extracted
        arrival in the next full run.
      - Open. In ``top-full-7`` eight leaves were copied, seven of them under
-       the ``gates`` taps and one under ``ingress2``.
+       the ``gates`` taps and one under ``ingress2``. In ``top-full-10`` a copy under pair 0's L2
+       left 15 register clock pins over 60 ps at TT (126.2 ps at worst). The
+       top's repair round moves each clock sink over 54 ps at SS to a
+       sibling leaf driver within 15 um, or copies its driver beside it, on
+       the routed database; ``top-eco-10`` meets the clock slew limit. The
+       clock hook itself is unchanged.
    * - 66
      - A leaf driver that legalization has left at one edge of its pins
        has every pin on the worst pin's side, so the copy takes all of them
@@ -960,13 +978,11 @@ model section lists them. A row stays open until the run named shows it.
        at 0.32 ns (row 64). Tried at commit ``95a4682`` and not in the flow.
      - Flat timing at SS on the next full run of both levels, and the
        tile's hold in the shift mode.
-     - Open. In ``tile-full-3`` no hold buffer stands behind a row input
-       and the tile's hold is met in both modes, and in ``top-full-10``
-       every tile's row inputs meet setup flat by at least 151.1 ps. That
-       run missed the sign-off's setup, hold, port register skew and clock
-       slew by more than ``top-full-9`` on the ``cfg_clk`` crossings, the
-       skid registers' clock and a clock leaf copy (rows 61, 65 and 66),
-       and the tile 28 slew pins at FF, so neither was kept.
+     - Covered by flat timing on ``top-eco-10`` and ``tile-eco-1``, the
+       repair rounds of ``top-full-10`` and ``tile-full-3``, which the flow
+       builds: no hold buffer stands behind a row input, the tile's hold is
+       met in both modes, and every tile's row inputs meet setup flat by at
+       least 151.5 ps at SS (tile 0).
    * - 72
      - The global route stage repairs slew ahead of its timing repair, whose
        resized loads and hold buffers leave nets over the limit, and no
@@ -982,8 +998,8 @@ model section lists them. A row stays open until the run named shows it.
      - Covered for the tile by the sign-off of ``tile-eco-1``, where every
        pin meets the limit at every corner (row 73 for the repair). In
        ``top-full-10`` every pin of the top meets the slew limit at every
-       corner; the top's row stays open until the sign-off of its repair
-       round, ``top-eco-10``.
+       corner, and so does its repair round ``top-eco-10`` in its
+       sign-off.
    * - 73
      - A long net with many loads can meet the slew limit at SS and miss it
        at FF, because the fast corner's input pins are the more capacitive

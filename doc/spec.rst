@@ -1188,6 +1188,17 @@ of 60 ps holds at TT, where edges are faster, so the test at SS leaves some
 margin for the route. In the sixth full run four L2 register pins of pair 3
 read 62.1 ps at TT.
 
+The routed top gets a repair round on its extracted parasitics, which
+mends what the estimates of the tree stage missed (run record: top repair
+round on top-full-10). A skid tap that the routed trunk left more than the
+offset ahead has its delay cells swapped for the slower flavour, which keeps
+their places and wires, one at a time while the tap stays at least 25 ps
+ahead of the mean at SS and at FF. A register or dummy load whose clock edge
+is slower than 54 ps at SS moves to the nearest leaf driver on the same
+input net, and where its own driver is the nearest, that driver is copied
+beside the loads at least half as far from it as the slow pin, or replaced
+by the copy if every load is that far.
+
 ``cfg_clk`` gets a chain of BUFx4 at its root, one at a time, until the mean
 latency of its registers is within 15 ps of the core registers' at SS, so that
 the ``wb_cfg`` registers at the north centre see about the latency of the core

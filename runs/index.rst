@@ -44,6 +44,8 @@ at the last iteration seen.
  tile-full-2              sign-off         +42.7     0        -10.0 (FF) 0          0      4,540 um2 cells; 42 slew pins, not kept
  tile-full-3              sign-off         +38.2     0        +5.6 (FF)  0          0      4,543 um2 cells; 28 slew pins at FF
  top-full-10              sign-off         -36.8     -247.7   -8.9 (SS)  0          0      50,054 placed cells; not kept
+ tile-eco-1               sign-off (ECO)   +34.2     0        +5.6 (FF)  n/a        0      26,213 placed cells; SIGNOFF PASS
+ top-eco-10               sign-off (ECO)   +4.4      0        +5.4 (FF)  n/a        0      50,121 placed cells; FAIL on a goal only
 ========================= ================ ========= ======== ========== ========== ====== =================================
 
 Records
@@ -82,3 +84,5 @@ Records
 - `tile-full-2 <tile-full-2.rst>`_
 - `tile-full-3 <tile-full-3.rst>`_
 - `top-full-10 <top-full-10.rst>`_
+- `tile-eco-1 <tile-eco-1.rst>`_
+- `top-eco-10 <top-eco-10.rst>`_

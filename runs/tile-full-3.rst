@@ -7,9 +7,9 @@ The tile from the committed files to GDS at commit ``95a4682``, with
 with the three fixes that its sign-off called for: the rows' 80 ps minimum in
 the shift mode and in the sign-off's port budgets, and the slew repair at
 the end of the global route stage (``flow/common/slew_repair.tcl``). This is
-the tile that ``top-full-10`` is built on. Neither run was kept (see
-``top-full-10``), and the flow of both levels is that of ``tile-full-1`` and
-``top-full-9`` again.
+the tile that ``top-full-10`` is built on. Neither run was kept at first
+(see ``top-full-10``); the flow then went back to commit ``95a4682``, and
+this run is the base of the tile's repair round ``tile-eco-1``.
 
 Flow
 ----

@@ -5,10 +5,11 @@ The top from synthesis to GDS at commit ``95a4682`` on the views of
 ``tile-full-3``, with ``make flow-agnel_wb-final`` (every stage ran again,
 since the top's configuration changed), then ``signoff run
 signoff/agnel_wb.toml -j 10`` and ``make flat-timing``. The run was not
-kept: it reached the slew and flat timing figures that it was made for, and
-missed the sign-off's setup, hold, port register skew and clock slew by more
-than ``top-full-9`` did, so the flow of both levels went back to commit
-``6c4a9a3``. Three changes separate it from ``top-full-9``, each for a cause
+kept at first: it reached the slew and flat timing figures that it was made
+for, and missed the sign-off's setup, hold, port register skew and clock
+slew by more than ``top-full-9`` did, so the flow of both levels went back to
+commit ``6c4a9a3``. It came back with commit ``95a4682``'s flow as the base
+of the top's repair round ``top-eco-10``, which mends those four misses. Three changes separate it from ``top-full-9``, each for a cause
 found there:
 
 - The tile's views take each input's setup at its slew budget (0.32 ns on

@@ -18,6 +18,6 @@ layers = ["V7", "M8", "V8", "M9"]
 reason = "a repair of the routed top with no change of function: clock sinks moved to a nearer leaf driver, skid tap delay cells and setup path cells swapped for another flavour in place, and hold buffers, with only the changed nets routed again"
 
 [[goal]]
-# cells are only added
+# the three leaf drivers whose loads were all far, replaced by their copies
 figure = "cells_removed"
-max = 0
+max = 3

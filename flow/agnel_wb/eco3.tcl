@@ -90,17 +90,29 @@ foreach inst [$block getInsts] {
 }
 hold_buffers hold_eco3 $::hold_margins $block_margins $::env(ECO_SETUP_MARGIN) 8
 
+# insert_buffer numbers a buffer's net from the same counter as the buffer, so the two can share a name,
+# which a Verilog netlist cannot hold
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 969 "$renamed nets named as a cell renamed"
+
 # Clock sinks on a slow leaf edge
 #
 # The clock hook copies a leaf driver for the far side of its pins after the global route that its tap
 # balance reads, and a copy can take pins from both sides of the original, so a few leaves carry a long
 # wire. A register or dummy load whose clock edge is slower than the target at SS goes to the nearest of
-# the leaf drivers that share its driver's input net. Where its own driver is the nearest, the driver is
+# the leaf drivers that share its driver's input net, if that is within 15 um. Otherwise its driver is
 # copied for the loads that are at least half as far from it as its slowest pin, beside them, and a
 # driver whose loads are all that far is replaced by its copy. The sinks move last, so that the repairs
 # above are timed on extracted parasitics throughout, and the moves shift those sinks' clock by a few
 # picoseconds.
 set clock_slew $::env(ECO_CLOCK_SLEW)
+set near [expr {15 * [$block getDbUnitsPerMicron]}]
 
 proc sibling_outputs {driver} {
   set outputs {}
@@ -134,7 +146,7 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -quiet clkload*/A]]
       set best $output
     }
   }
-  if {$best eq $driver} {
+  if {$best eq $driver || [distance $best $iterm] > $near} {
     dict lappend crowded [[$iterm getNet] getName] $iterm
     continue
   }

@@ -24,20 +24,21 @@ The routed top of an earlier run (`top-eco-2`) from its hand-off GDS (M3
 to M7): the eight tiles along the south edge, the broadcast strip above them
 and the four band macro pairs under the north edge.
 
-**The design is not signed off.** The tile gives SIGNOFF PASS in both modes
-at SS, TT and FF ([tile-full-1](runs/tile-full-1.rst)), and did again with
-the same figures on the present RTL ([top-full-9](runs/top-full-9.rst)).
-The top of the present RTL, `top-full-9`, which `make signoff` rebuilds,
-gives SIGNOFF OPEN with the rows of `signoff/pending` (SIGNOFF FAIL before
-its slew rows named every corner). Its sign-off passes hold at every corner,
-the clocks (port register skew 47.0 ps, clock slew 52.9 ps), routing, DRC,
-LVS, the static drop and the gate-level runs, and misses two items: setup by
-12.3 ps at SS on six endpoints, and slew at one pin in the strip (0.358 ns
-at SS, 0.342 at TT and 0.336 at FF), with two more pins at SS. A run of both
-levels with the fixes of those misses' causes, `top-full-10`, met the slew
-limit at every pin and tile 0's row inputs flat, but missed setup, hold,
-port register skew and clock slew by more than `top-full-9` and was not kept
-([top-full-10](runs/top-full-10.rst)).
+**The design is not signed off.** `make signoff` builds the tile of
+[tile-full-3](runs/tile-full-3.rst) and the top of
+[top-full-10](runs/top-full-10.rst), and then a repair round on each routed
+database: [tile-eco-1](runs/tile-eco-1.rst), which gives SIGNOFF PASS in
+both modes at SS, TT and FF, and [top-eco-10](runs/top-eco-10.rst), whose
+sign-off passes every check of the design: setup (+4.4 ps at SS), hold,
+slew, capacitance, the clocks (port register skew and clock slew), the
+static drop, routing, DRC, LVS and the gate-level runs. That sign-off gave
+SIGNOFF FAIL on one goal of its own configuration, which allowed no removed
+cell while the round replaces three clock leaf drivers by their copies; the
+goal now allows the three, and the full sign-off has not been run again
+with it. Flat timing across the hierarchy
+still misses setup at SS by 18.2 ps from `win3_ready` into tile 3's output
+register (review row 33) and stands in `signoff/pending`, while every
+tile's row inputs meet setup flat by at least 151.5 ps.
 
 ## Targets and results
 
@@ -46,29 +47,29 @@ commit. The bench figures come from `+test=virus`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, TT, FF, tile | 941.176 ps, met | SIGNOFF PASS, worst +42.2 ps (SS) | [tile-full-1](runs/tile-full-1.rst) |
-| core clock, setup at SS, TT, FF, top | 941.176 ps, met | -12.3 ps at SS (6 endpoints), +117.8 at TT, +155.3 at FF | [top-full-9](runs/top-full-9.rst) |
-| hold at SS, TT, FF | met | tile +5.6 ps (FF); top +5.4 ps at SS, +28.4 at TT, +6.4 at FF | [tile-full-1](runs/tile-full-1.rst), [top-full-9](runs/top-full-9.rst) |
-| slew | at most 0.32 ns | tile met; top 3 pins over at SS (worst 0.358 ns), 1 at TT (0.342) and FF (0.336); capacitance met; clock slew 52.9 ps at TT against 60 ps | [top-full-9](runs/top-full-9.rst) |
-| port register skew | within 5% of the period | tile 10.0 ps; top 47.0 ps at SS, 40.1 at TT, 36.0 at FF | [top-full-9](runs/top-full-9.rst) |
-| ingress throughput | at least 0.995 segments per cycle | 1.0000 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
-| windows per tile | at least 0.746 per cycle (lowest tile) | 0.7495 | bench `+test=virus`, [tile-full-1](runs/tile-full-1.rst) |
-| band read to slot write | at most 7 cycles | 6 cycles on every tile | `make latency` on `+test=virus`, [top-full-9](runs/top-full-9.rst) |
-| completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-full-9](runs/top-full-9.rst) |
-| static drop, tile at virus power | 0.4% per rail (0.5% at 1.25 times) | VDD 0.346%, VSS 0.349% | [tile-full-1](runs/tile-full-1.rst) |
-| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.849%, VSS 1.486% (3.79% and 3.68% in top-full-1) | [top-full-9](runs/top-full-9.rst) |
-| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.743% (17.3 mV), VSS 2.290% (14.4 mV) | `make ir-sum`, [top-full-9](runs/top-full-9.rst) |
-| tile utilization | 58% | 58.20% placed, 63.61% routed | [tile-full-1](runs/tile-full-1.rst) |
-| tile outline | 2:1, long edges north and south | 124.74 x 62.37 um, 2.0000 | [tile-full-1](runs/tile-full-1.rst) |
-| channels between tiles | at most 10 um, plain | 5.292 um, no cell | `make check-top-targets`, [top-full-9](runs/top-full-9.rst) |
-| SLVT share | at most 25% of cells at each level | tile 7.98%, top 8.61% (4,071 of 47,261) | [tile-full-1](runs/tile-full-1.rst), [top-full-9](runs/top-full-9.rst) |
-| tile cells | about 23,000 (limit 1.5 x 46,000) | 25,335 synthesized | [tile-full-1](runs/tile-full-1.rst) |
-| top's own cells | about 16,000 (limit 1.5 x 32,000) | 20,990 synthesized (19,745 without buffers and ties), 47,261 placed | [top-full-9](runs/top-full-9.rst) |
-| whole block | about 200,000 placed cells | 271,029 (the top's 47,261 and eight tiles of 27,971, without fill and tap cells), 36% over the estimate | [top-full-9](runs/top-full-9.rst) |
+| core clock, setup at SS, TT, FF, tile | 941.176 ps, met | SIGNOFF PASS, worst +34.2 ps (SS) | [tile-eco-1](runs/tile-eco-1.rst) |
+| core clock, setup at SS, TT, FF, top | 941.176 ps, met | +4.4 ps at SS, +135.8 at TT, +169.8 at FF | [top-eco-10](runs/top-eco-10.rst) |
+| hold at SS, TT, FF | met | tile +5.6 ps (FF); top +11.8 ps at SS, +19.1 at TT, +5.4 at FF | [tile-eco-1](runs/tile-eco-1.rst), [top-eco-10](runs/top-eco-10.rst) |
+| slew | at most 0.32 ns | tile met (0.3027 ns at FF); top met (0.2844 ns at SS); capacitance met; clock slew 51.2 ps at TT against 60 ps | [tile-eco-1](runs/tile-eco-1.rst), [top-eco-10](runs/top-eco-10.rst) |
+| port register skew | within 5% of the period | tile 10.5 ps; top 43.0 ps at SS, 31.2 at TT, 32.5 at FF | [tile-eco-1](runs/tile-eco-1.rst), [top-eco-10](runs/top-eco-10.rst) |
+| ingress throughput | at least 0.995 segments per cycle | 1.0000 | bench `+test=virus`, [tile-eco-1](runs/tile-eco-1.rst) |
+| windows per tile | at least 0.746 per cycle (lowest tile) | 0.7495 | bench `+test=virus`, [tile-eco-1](runs/tile-eco-1.rst) |
+| band read to slot write | at most 7 cycles | 6 cycles on every tile | `make latency` on `+test=virus`, [top-eco-10](runs/top-eco-10.rst) |
+| completing slot write or step end to window | at most 3 cycles | 2 to 3 cycles | `make latency`, [top-eco-10](runs/top-eco-10.rst) |
+| static drop, tile at virus power | 0.4% per rail (0.5% at 1.25 times) | VDD 0.346%, VSS 0.349% | [tile-eco-1](runs/tile-eco-1.rst) |
+| static drop, top at virus power | 2.0% per rail (2.5% at 1.25 times) | VDD 1.83%, VSS 1.47% (3.79% and 3.68% in top-full-1) | [top-eco-10](runs/top-eco-10.rst) |
+| static drop summed at 1.25 times virus power | 3% per rail | VDD 2.722% (17.15 mV), VSS 2.278% (14.35 mV) | `make ir-sum`, [top-eco-10](runs/top-eco-10.rst) |
+| tile utilization | 58% | 58.20% placed, 61.91% routed | [tile-eco-1](runs/tile-eco-1.rst) |
+| tile outline | 2:1, long edges north and south | 124.74 x 62.37 um, 2.0000 | [tile-eco-1](runs/tile-eco-1.rst) |
+| channels between tiles | at most 10 um, plain | 5.292 um, no cell | `make check-top-targets`, [top-eco-10](runs/top-eco-10.rst) |
+| SLVT share | at most 25% of cells at each level | tile 8.50%, top 8.12% (4,068 of 50,120) | [tile-eco-1](runs/tile-eco-1.rst), [top-eco-10](runs/top-eco-10.rst) |
+| tile cells | about 23,000 (limit 1.5 x 46,000) | 25,335 synthesized, 26,213 placed | [tile-eco-1](runs/tile-eco-1.rst) |
+| top's own cells | about 16,000 (limit 1.5 x 32,000) | 20,990 synthesized (19,745 without buffers and ties), 50,121 placed | [top-eco-10](runs/top-eco-10.rst) |
+| whole block | about 200,000 placed cells | 259,825 (the top's 50,121 and eight tiles of 26,213, without fill and tap cells), 30% over the estimate | [top-eco-10](runs/top-eco-10.rst) |
 | row slots | 6 to 8 | 8, the only count that sustains the rate at every stripe height | [slots-study](runs/slots-study.rst) |
-| top routability | no overflow, routed clean | no overflow; routed clean after 8 passes; DRC passes, with the channel straps' via stacks patched in the floorplan | [top-full-9](runs/top-full-9.rst) |
-| scan chains flush | every chain | tile 4 chains, top 37 chains (32 through the tiles) | `make scan-shift-tile scan-shift-top`, [top-full-9](runs/top-full-9.rst) |
-| control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck`, [top-full-9](runs/top-full-9.rst) |
+| top routability | no overflow, routed clean | no overflow; routed clean after 8 passes, the repair round's changed nets after 7; DRC passes, with the channel straps' via stacks patched in the floorplan | [top-full-10](runs/top-full-10.rst), [top-eco-10](runs/top-eco-10.rst) |
+| scan chains flush | every chain | tile 4 chains, top 37 chains (32 through the tiles) | `make scan-shift-tile scan-shift-top`, [tile-eco-1](runs/tile-eco-1.rst), [top-eco-10](runs/top-eco-10.rst) |
+| control outputs after reset | none unknown | 14 outputs known in 4 cases | `make reset-xcheck`, [top-eco-10](runs/top-eco-10.rst) |
 
 ## RTL freeze and outlines
 
@@ -92,7 +93,7 @@ flip-flops on a 2:1 outline, and the top is 1043.604 x 139.860 um
 Closed: the specification (`doc/spec.rst`), the port and register behaviour
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
 power workload (`doc/workload.rst`), the memory BIST (`doc/bist.rst`), the static drop record (`doc/static_ir.rst`), the
-review table (`doc/design_review.rst`, 72 rows), the reference model and the slot study,
+review table (`doc/design_review.rst`, 73 rows), the reference model and the slot study,
 the Murphi models of the band row protocol, the RTL of every unit, the
 self-checking testbench (coverage and mutants passing in the sign-off
 run), both levels from the committed files to GDS, the tile
@@ -103,42 +104,40 @@ timing across the hierarchy. Each own check fails on a bad input in
 `tests/cases` (`make checks-faults`, which CI runs, `make sims-faults`,
 `make levels-faults` and `make ir-map-faults`).
 
-Open, each in `signoff/pending` with its figure: the top's setup at SS on
-six endpoints (-12.3 ps at worst, a stream data bit behind six hold
-buffers) and its slew at one pin in the strip in both modes at
-every corner (three pins at SS), in `top-full-9`; and flat timing, which on
-`top-full-9` fails on the same slew pins in every session and, in the
-functional mode at SS, misses setup by 58.2 ps from the L2 register of pair
-0 into tile 0's row inputs and by 45.3 ps from `win0_ready` into tile 0's
-output register (review row 33). Flat setup passes at TT and FF, and flat
-hold in every session.
+Open, in `signoff/pending` with its figure: flat timing, which on
+`top-eco-10` misses setup in the functional mode at SS by 18.2 ps from
+`win3_ready` into tile 3's output register, and by up to 17.4 ps on six
+other tiles' `win<k>_ready` (review row 33), with every tile's row inputs
+met. FLAT_OTHERS
 
 Known to be open beyond those rows:
 
-- The fixes tried in `tile-full-3` and `top-full-10` are not in the flow:
-  the tile's rows at a minimum input delay of 80 ps, so that the tile pads
-  none of them, the tile's views written at input slew budgets, and a slew
-  repair at the end of the global route stage. They run at commit
-  `95a4682`; `flow/common/slew_repair.tcl` stays in the tree and no flow
-  reads it. Before they can be taken in, the top needs the `cfg_clk` root
-  and the clock leaf copies mended (review rows 61, 65, 66, 71 and 72).
-
-- The ECO rounds are not part of the build. Their scripts (`mk/eco.mk`,
-  `flow/agnel_wb/eco.tcl`, `eco2.tcl`, `eco_session.tcl`, `eco_route.tcl`
-  and `signoff/agnel_wb_eco.toml`, `agnel_wb_eco2.toml`) ran on the
-  database of `top-full-7` at commit `da7a51a`, where the Makefile
-  included `mk/eco.mk` ([top-eco-8](runs/top-eco-8.rst),
-  [top-eco-9](runs/top-eco-9.rst)). Neither round reached a sign-off. The
-  make variable `TOP_ECO` stays empty, so `make signoff`, the own checks and
-  the views read the flow's final database.
-- The `cfg_clk` root chain of BUFx4 cells matches the core's latency at SS
-  but ends about 50 ps ahead of it at FF, so hold repair pads the crossings
-  into `clk`, which then cost setup at SS (review row 61). A root run of
-  trunk stages, which scale as the `clk` trunk does, is the fix at the
-  cause.
-- The clock leaf copies are made after the global route that the second tap
-  balance reads, and a copy could take every pin of its driver (review rows
-  65 and 66).
+- The repair rounds mend on the routed databases what the flow's own
+  estimates missed, and the causes stay in the flow: the `cfg_clk` root
+  chain of BUFx4 cells matches the core's latency at SS but ends about 50
+  ps ahead of it at FF, so hold repair pads the crossings into `clk`, which
+  then cost setup at SS (review row 61); the tap balance on global-route
+  parasitics left the pair 0 skid tap about 20 ps further ahead than its
+  offset (row 60); and the clock leaf copies are made after the global
+  route that the balance reads, so a copy can take every pin of its driver
+  or leave far pins on a long wire (rows 65 and 66). A full run of the top
+  meets them again, and its repair round then mends what it can.
+- Against `top-full-9`, the top's hold at TT (+19.1 ps) and FF (+5.4 ps)
+  is lower than +28.4 and +6.4 ps, on a skid register of pair 1 whose leaf
+  driver the repair round replaced after its hold repair (the worst over the
+  three corners is +5.4 ps in both), and the top holds 2,860 placed cells
+  more, mostly hold buffers on the short rows that the tile no longer pads;
+  both levels together hold 11,204 fewer ([top-eco-10](runs/top-eco-10.rst)).
+- `hold_buffers` in `flow/common/eco_route.tcl` names each buffer's net
+  from the counter that names the buffer, so the top's round renames the
+  nets that share a cell's name before it routes them.
+- The ECO rounds of `top-full-7` are not part of the build. Their scripts
+  (`mk/eco.mk`, `flow/agnel_wb/eco.tcl`, `eco2.tcl` and
+  `signoff/agnel_wb_eco.toml`, `agnel_wb_eco2.toml`) ran on that run's
+  database at commit `da7a51a`, where the Makefile included `mk/eco.mk`
+  ([top-eco-8](runs/top-eco-8.rst), [top-eco-9](runs/top-eco-9.rst)). The
+  procedures that they share with the repair rounds now lie in
+  `flow/common`.
 - The tile's own hot spots (0.349% of drop) sit on leaf buffers of its
   register tree. Padding them by two sites left the drop at 0.351% and broke
   the tile's slew limit, so it was taken out ([tile-pad-1](runs/tile-pad-1.rst)).
@@ -193,11 +192,12 @@ level.
 Every flow stage keeps a database and a stamp of its inputs' content, so a
 changed input redoes only its stage and those after it. Build output goes to
 `build/`, which may be a link to a cache folder. From an empty build folder
-the tile's flow takes about 1 h 7 min on eight threads with its views (43
-min of detailed routing), and the top's 2 h 48 min, 55 min of it in
-detailed routing on fourteen threads (`top-full-9`). Other jobs on the
-machine lengthen both. Each level's sign-off takes about 16 and 38
-minutes.
+the tile's flow takes about 1 h 7 min on eight threads with its views (49
+min of detailed routing, `tile-full-3`) and its repair round 24 min, and
+the top's flow 2 h 50 min, 58 min of it in detailed routing on fourteen
+threads (`top-full-10`), and its repair round 1 h 22 min on eight. Other
+jobs on the machine lengthen them. Each level's sign-off takes about 18
+and 55 minutes.
 
 ## Repository
 
