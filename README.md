@@ -141,12 +141,12 @@ Known to be open beyond those rows:
 - The tile's own hot spots (0.349% of drop) sit on leaf buffers of its
   register tree. Padding them by two sites left the drop at 0.351% and broke
   the tile's slew limit, so it was taken out ([tile-pad-1](runs/tile-pad-1.rst)).
-- Review row 33 (`win<k>_ready` into the tiles' output registers, -45.3 ps
-  flat in `top-full-9`), row 37 (the tile's scan budget) and the rows that
+- Review row 33 (`win<k>_ready` into the tiles' output registers, -18.2 ps
+  flat in `top-eco-10`), row 37 (the tile's scan budget) and the rows that
   wait for the top's sign-off.
 - The integration notes and the static drop record give the figures of
   `top-eco-4` and `top-full-7`, whose databases the flow no longer builds,
-  where they have not been brought up to `top-full-9`.
+  where they have not been brought up to `top-eco-10`.
 - The routed picture above is that of `top-eco-2`.
 - At power-up both resets must have ended before the first frame start is
   offered (interface, Power-up). A frame start accepted at or before the
